@@ -41,10 +41,11 @@ the gradient stream. Every dS also leaves on the score-gradient stream for
 the query-gradient pass of the matrix engine. Key rows overlap, so a loaded
 block sustains one triple every 4 cycles across key rows.
 
-The datapath follows the shared-operand multiplier array of *Robust and Energy
-Efficient Deep Learning Systems*, section 5.3: one operand is broadcast to a
-row of multipliers, and their adder tree feeds an accumulation unit. The
-approximate adders and quantization of that work are not used.
+The datapath follows the processing array of *Robust and Energy Efficient Deep
+Learning Systems*, section 7.2.1 (with the accelerator overview of section
+2.2): processing elements share one operand, each sums its products in an
+adder tree, and the sums feed an accumulation unit. The approximate adders of
+chapter 3 and the quantization of section 5.4 of that work are not used.
 
 2 Arithmetic
 ============
