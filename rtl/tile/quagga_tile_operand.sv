@@ -1,0 +1,231 @@
+// ----------------------------------------------------------------------
+// quagga_tile_operand.sv  Read commands, operand and broadcast registers
+// ----------------------------------------------------------------------
+
+module quagga_tile_operand (
+    input  logic         clk,
+    input  logic         rst,
+    input  logic         scan_en,
+    input  logic         stall,
+    input  logic         cmd_valid,
+    input  logic         cmd_phase_b,
+    input  logic [7:0]   cmd_addr,
+    input  logic         cmd_bank,
+    input  logic         bc_valid,
+    input  logic [15:0]  bc_p,
+    input  logic [15:0]  bc_ds,
+    output logic         read,
+    output logic [7:0]   read_address,
+    input  logic [255:0] read_data,
+    output logic [255:0] operand,
+    output logic         operand_first,
+    output logic         operand_second,
+    output logic         operand_phase_b,
+    output logic         operand_bank,
+    output logic [6:0]   operand_select,
+    output logic [15:0]  broadcast_p,
+    output logic [15:0]  broadcast_ds,
+    output logic [1:0]   key_value_busy,
+    output logic [1:0]   update_busy
+);
+
+    // ------------------------------------------------------------------
+    // Valid bits
+    // ------------------------------------------------------------------
+
+    logic valid_clk;
+    logic address_valid;
+    logic read_valid;
+
+    quagga_clock_gate u_valid_gate (
+        .clk       (clk),
+        .enable    (rst | ~stall),
+        .scan_en   (scan_en),
+        .gated_clk (valid_clk)
+    );
+
+    always_ff @(posedge valid_clk) begin
+        if (rst) begin
+            address_valid  <= 1'b0;
+            read_valid     <= 1'b0;
+            operand_first  <= 1'b0;
+            operand_second <= 1'b0;
+        end else begin
+            address_valid  <= cmd_valid;
+            read_valid     <= address_valid;
+            operand_first  <= read_valid;
+            operand_second <= operand_first;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Address register
+    // ------------------------------------------------------------------
+
+    logic address_clk;
+    logic address_phase_b;
+    logic address_bank;
+
+    quagga_clock_gate u_address_gate (
+        .clk       (clk),
+        .enable    (rst | (cmd_valid & ~stall)),
+        .scan_en   (scan_en),
+        .gated_clk (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+        if (rst) begin
+            read_address    <= '0;
+            address_phase_b <= 1'b0;
+            address_bank    <= 1'b0;
+        end else begin
+            read_address    <= cmd_addr;
+            address_phase_b <= cmd_phase_b;
+            address_bank    <= cmd_bank;
+        end
+    end
+
+    // A stall that holds read data not yet taken by the operand register
+    // keeps chip enable on, so the read repeats and the data survives.
+    assign read = address_valid | (read_valid & stall);
+
+    // ------------------------------------------------------------------
+    // Read stage tags
+    // ------------------------------------------------------------------
+
+    logic read_clk;
+    logic read_phase_b;
+    logic read_bank;
+
+    quagga_clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (rst | (address_valid & ~stall)),
+        .scan_en   (scan_en),
+        .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        if (rst) begin
+            read_phase_b <= 1'b0;
+            read_bank    <= 1'b0;
+        end else begin
+            read_phase_b <= address_phase_b;
+            read_bank    <= address_bank;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Multiplier operand selects
+    // ------------------------------------------------------------------
+
+    // One-hot selects for the coming multiply, registered so that no decode
+    // sits in front of the multipliers. Bit 0 takes do for the first
+    // operand, bits 1 to 6 take key 0, key 1, value 0, value 1, P or dS for
+    // the second.
+    logic [6:0] next_select;
+
+    always_comb begin
+        next_select = '0;
+        if (read_valid) begin
+            next_select[0] = read_phase_b;
+            next_select[1] = !read_phase_b && !read_bank;
+            next_select[2] = !read_phase_b && read_bank;
+            next_select[5] = read_phase_b;
+        end else if (operand_first) begin
+            next_select[0] = !operand_phase_b;
+            next_select[3] = !operand_phase_b && !operand_bank;
+            next_select[4] = !operand_phase_b && operand_bank;
+            next_select[6] = operand_phase_b;
+        end
+    end
+
+    always_ff @(posedge valid_clk) begin
+        if (rst) begin
+            operand_select <= '0;
+        end else begin
+            operand_select <= next_select;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Operand register
+    // ------------------------------------------------------------------
+
+    logic operand_clk;
+
+    quagga_clock_gate u_operand_gate (
+        .clk       (clk),
+        .enable    (rst | (read_valid & ~stall)),
+        .scan_en   (scan_en),
+        .gated_clk (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+        if (rst) begin
+            operand         <= '0;
+            operand_phase_b <= 1'b0;
+            operand_bank    <= 1'b0;
+        end else begin
+            operand         <= read_data;
+            operand_phase_b <= read_phase_b;
+            operand_bank    <= read_bank;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Broadcast register
+    // ------------------------------------------------------------------
+
+    logic broadcast_clk;
+
+    quagga_clock_gate u_broadcast_gate (
+        .clk       (clk),
+        .enable    (rst | (bc_valid & ~stall)),
+        .scan_en   (scan_en),
+        .gated_clk (broadcast_clk)
+    );
+
+    always_ff @(posedge broadcast_clk) begin
+        if (rst) begin
+            broadcast_p  <= '0;
+            broadcast_ds <= '0;
+        end else begin
+            broadcast_p  <= bc_p;
+            broadcast_ds <= bc_ds;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Banks in use
+    // ------------------------------------------------------------------
+
+    // A second multiply held by a stall still reads its key/value bank on
+    // the next edge.
+    always_comb begin
+        for (int bank = 0; bank < 2; bank++) begin
+            key_value_busy[bank] = (address_valid && !address_phase_b && (address_bank == bank[0]))
+                                || (read_valid && !read_phase_b && (read_bank == bank[0]))
+                                || ((operand_first || (operand_second && stall))
+                                    && !operand_phase_b && (operand_bank == bank[0]));
+            update_busy[bank]    = (address_valid && address_phase_b && (address_bank == bank[0]))
+                                || (read_valid && read_phase_b && (read_bank == bank[0]))
+                                || ((operand_first || operand_second)
+                                    && operand_phase_b && (operand_bank == bank[0]));
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------
+
+    commands_two_cycles_apart : assert property (
+        @(posedge clk) disable iff (rst !== 1'b0)
+        !(cmd_valid && !stall && address_valid)
+    );
+
+    operand_loads_known_data : assert property (
+        @(posedge clk) disable iff (rst !== 1'b0)
+        !(read_valid && !stall && $isunknown(read_data))
+    );
+
+endmodule
