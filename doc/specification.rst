@@ -544,6 +544,34 @@ of setup and 8 ps of hold uncertainty. Hold is also met at FF.
                                                 ends
    ===========================================  ==============================
 
+The tile's port budgets follow from the top's timing. Every tile port but
+``stall`` is registered inside the tile, and at the top each tile input
+comes from a top register over up to 360 um of wire, and each tile output
+goes to one. A budget is the time spent outside the tile, counted from the
+mean clock arrival at the tile's flops. At SS a flop's clock-to-output
+takes about 80 ps and one buffer stage with 100 um of wire about 80 ps.
+The table below gives the budgets in mode ``func`` and how they split the
+cycle. What is left inside the tile is the period less the budget and the
+33 ps of setup uncertainty. Hold budgets are 0 ps on every port, and mode
+``shift`` keeps the same shares of its period.
+
+.. table:: Tile port budgets at SS
+
+   ==========================  ========  ==============  ===========  ============
+   Ports                       Outside   Budget          Left inside  Used inside
+   ==========================  ========  ==============  ===========  ============
+   inputs but ``stall``        439 ps    611 ps (0.55)   467 ps       about 200 ps
+   outputs                     397 ps    611 ps (0.55)   467 ps       about 240 ps
+   ``stall``                   481 ps    555 ps (0.50)   523 ps       about 330 ps
+   ==========================  ========  ==============  ===========  ============
+
+Outside the tile, an input counts the top register's clock-to-output,
+up to 360 um of buffered wire, 5% derate and 50 ps of skew between the top
+registers and the tile's flops. An output counts the wire, the top
+register's setup, the derate and the skew. ``stall`` fans out to all eight
+tiles, and inside it drives the clock-gate enables directly, whose gates
+are clocked about 100 ps ahead of the flops.
+
 9 Floorplan
 ===========
 

@@ -364,11 +364,11 @@ module quagga_scheduler (
     // Assertions
     // ------------------------------------------------------------------
 
-    a_one_phase: assert property (@(posedge clk) disable iff (rst)
+    a_one_phase: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(issue && issue_phase_b))
         else $error("phase A and phase B commands in one cycle");
 
-    a_row_start: assert property (@(posedge clk) disable iff (rst)
+    a_row_start: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         row_start |-> $past(row_valid && block_loaded && (!row_first || cfg_ready)))
         else $error("row started without a ready row, block or set");
 

@@ -199,11 +199,11 @@ module quagga_sg_egress (
     // Assertions
     // ------------------------------------------------------------------
 
-    a_buffer_overflow: assert property (@(posedge clk) disable iff (rst)
+    a_buffer_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(push && (fill == 3'd4) && !pop))
         else $error("score-gradient buffer overflow");
 
-    a_credit_lost: assert property (@(posedge clk) disable iff (rst)
+    a_credit_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(credit_delay && credit_full && !pop))
         else $error("score-gradient credit lost at 255");
 
