@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------
+# config.mk  Tile partition layout settings
+# ----------------------------------------------------------------------
+#
+# Read by the OpenROAD flow scripts with DESIGN_CONFIG pointing here.
+# Paths count from the repository root, where make runs. LEVEL_NETLIST
+# and the build folder are given by the Makefile.
+
+TILE_DIR = flow/tile
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+export DESIGN_NAME          = quagga_tile
+export DESIGN_NICKNAME      = quagga_tile
+export PLATFORM             = asap7
+export SDC_FILE             = constraints/quagga_tile.sdc
+export SYNTH_NETLIST_FILES  = $(LEVEL_NETLIST)
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# LVT is the main flavour and gives the flops, clock buffers, taps and
+# ties. RVT and SLVT serve repair.
+export ASAP7_USE_VT         = LVT RVT SLVT
+
+# ----------------------------------------------------------------------
+# Corners and views
+# ----------------------------------------------------------------------
+
+SRAM_NAME = fakeram7_256x256
+
+export CORNER               = WC
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(SRAM_NAME).lib
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(SRAM_NAME).lib
+
+# The typical corner serves only the tile's typical view.
+export TYP_LIB_FILES        = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(SRAM_NAME).lib
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_NAME).lib
+
+# The platform assigns its own list after this file is read, so the list
+# is forced here. DFFHQx4 has no scan twin, the falling-edge, latch and
+# asynchronous cells are not wanted, flops stay LVT, and SLVT stays out of
+# buffers, inverters and ties to hold its share under 32%.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
+                                 DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG* \
+                                 DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R \
+                                 DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL BUF*_ASAP7_75t_SL \
+                                 INV*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL TIE*_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# The floorplan step would otherwise repair timing before any placement,
+# by wire-load estimates and without the barred cells above, which turned
+# most flops RVT. Buffers of synthesis are removed instead, and repair
+# waits for placement.
+export REMOVE_ABC_BUFFERS   = 1
+
+# The outline, the SRAM and the pins are set by the hooks from the
+# synthesized area and the targets in floorplan_targets.tcl.
+export PRE_FLOORPLAN_TCL    = $(TILE_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL   = $(TILE_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS       = $(TILE_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(TILE_DIR)/macro.tcl
+export PDN_TCL              = $(TILE_DIR)/pdn.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+
+# Routing stops at M6, which also holds the supply pins. M1 carries only
+# the cells' own pins and rails.
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+export PLACE_PINS_ARGS        = -min_distance 3 -min_distance_in_tracks -corner_avoidance 2
+
+# ----------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------
+
+export POST_PDN_TCL           = $(TILE_DIR)/floorplan_done.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TILE_DIR)/global_place_done.tcl
+export POST_DETAIL_PLACE_TCL  = $(TILE_DIR)/detail_place_done.tcl

@@ -1,0 +1,6 @@
+# ----------------------------------------------------------------------
+# detail_place_done.tcl  Reports and DEF after detailed placement
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] stage_report.tcl]
+stage_report 3_5_place_dp

@@ -1,0 +1,6 @@
+# ----------------------------------------------------------------------
+# floorplan_done.tcl  Reports and DEF after the floorplan and grid
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] stage_report.tcl]
+stage_report 2_floorplan 0

@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------
+# config.mk  Top-level layout settings
+# ----------------------------------------------------------------------
+#
+# Read by the OpenROAD flow scripts with DESIGN_CONFIG pointing here.
+# Paths count from the repository root. LEVEL_NETLIST and TILE_VIEWS_DIR
+# (the tile's LEF and timing views) are given by the Makefile.
+
+TOP_DIR  = flow/top
+TILE_DIR = flow/tile
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+export DESIGN_NAME          = quagga_abw
+export DESIGN_NICKNAME      = quagga_abw
+export PLATFORM             = asap7
+export SDC_FILE             = constraints/quagga_abw.sdc
+export SYNTH_NETLIST_FILES  = $(LEVEL_NETLIST)
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ASAP7_USE_VT         = LVT RVT SLVT
+
+# ----------------------------------------------------------------------
+# Corners and views
+# ----------------------------------------------------------------------
+
+SRAM_NAME = fakeram_256x64
+
+export CORNER               = WC
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(SRAM_NAME).lib \
+                              $(TILE_VIEWS_DIR)/quagga_tile_slow.lib
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(SRAM_NAME).lib \
+                              $(TILE_VIEWS_DIR)/quagga_tile_fast.lib
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef $(TILE_VIEWS_DIR)/quagga_tile.lef
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_NAME).lib $(TILE_VIEWS_DIR)/quagga_tile_slow.lib
+
+# The same barred cells as in the tile.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
+                                 DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG* \
+                                 DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R \
+                                 DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL BUF*_ASAP7_75t_SL \
+                                 INV*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL TIE*_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# As in the tile: no repair before placement.
+export REMOVE_ABC_BUFFERS   = 1
+
+export PRE_FLOORPLAN_TCL    = $(TOP_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL   = $(TILE_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS       = $(TOP_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(TOP_DIR)/macro.tcl
+export PDN_TCL              = $(TOP_DIR)/pdn.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+
+# Signals route on M2 to M7; M8 and M9 carry only power.
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+export PLACE_PINS_ARGS        = -min_distance 3 -min_distance_in_tracks -corner_avoidance 2
+
+# ----------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------
+
+export POST_PDN_TCL           = $(TOP_DIR)/floorplan_done.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_DIR)/global_place_done.tcl
+export POST_DETAIL_PLACE_TCL  = $(TOP_DIR)/detail_place_done.tcl
