@@ -113,7 +113,9 @@ least 2,304 cycles.
 --------------------
 
 A key row is 24 beats. ``kv_first`` and ``kv_block_end`` are sampled on beat 0
-and ignored on the others. ``kv_last`` must be 1 on beat 23 and 0 on the others.
+and ignored on the others. ``kv_last`` must be 1 on beat 23 and 0 on the
+others. A ``kv_last`` that breaks this rule sets STATUS.PROTOCOL_ERROR, and
+the beat count still governs.
 
 .. table:: Key row beats
 

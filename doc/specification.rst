@@ -428,6 +428,10 @@ waits until the APB side has left reset and its set has been taken, so no
 block runs with a set that software can no longer read back (second review,
 case 5).
 
+At power-up both resets are asserted together for at least four cycles of
+their own clocks. They may be released in either order, since the compute
+side takes no set until the APB side has left reset and sent one.
+
 While the logic behind a port is in reset the port accepts nothing:
 ``ql_ready``, ``kv_ready`` and ``pready`` are low, and ``gr_valid`` and
 ``sg_valid`` are low.
