@@ -69,7 +69,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=block_change",
+      "+test=gr_hold",
+      "+test=credit_write",
+      "+test=compute_reset",
+      "+test=apb_reset",
+      "+test=apb_regs",
+      "+test=corners",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
