@@ -306,9 +306,12 @@ The latency of a triple, from its phase A SRAM read to its last accumulator
 update, is therefore 31 cycles, inside the bound of 32. Each accumulator is
 updated once per slot, and the accumulate adder takes two cycles. The top has
 19 cycles from its partial registers to its broadcast register. The
-reduction and softmax take 16 of them (two cycles for each FP32 add or
-multiply, three for exp2, one for the BF16 rounding of dS), and the result
-waits in the softmax output register for the broadcast edge.
+reduction and softmax take 17 of them (one for the landing register behind
+the partial registers, two for each FP32 add or multiply, three for exp2,
+one for the BF16 rounding of dS), and the result waits in the softmax output
+register for the broadcast edge. The partial registers stand at the tiles'
+pins and the landing registers at the tree, so that a partial crosses the
+south band in a cycle of its own.
 
 3.3 Key rows and query blocks
 -----------------------------
@@ -593,6 +596,43 @@ key/value ports take the west edge beside the band and tile row 0, the output
 streams take the east edge, and APB, clocks, resets and scan sit on the south
 edge. Tiles are routed on M1 to M6, the top on M1 to M7, and M8 and M9 carry
 only power.
+
+The outlines below are derived from the first synthesis (run R001 for the
+tile, R004 for the top). The tile's scan growth is the area added when
+every flop is swapped for its scan twin. Both outlines are checked against
+these figures by the floorplan check of the flow.
+
+.. table:: Tile outline
+
+   =================================  ====================
+   Item                               Value
+   =================================  ====================
+   standard cells after synthesis     2,834.1 um2
+   scan growth, 3,379 flops           246.3 um2
+   256x256 SRAM                       2,793.0 um2
+   core at 58% utilization            10,126.6 um2
+   core, aspect 1:1.5                 82.512 x 125.280 um
+   die, 2.16 um margin                86.832 x 129.600 um
+   =================================  ====================
+
+The top's die holds the tile cluster with its channels, side margins for
+the stream ports, the south band and a margin on the north edge. Widths
+are rounded to the placement grid of 0.432 um and heights to 2.16 um.
+
+.. table:: Top outline
+
+   =================================  ========================================
+   Item                               Value
+   =================================  ========================================
+   width                              2 x 6.48 + 4 x 86.832 + 3 x 10.8
+                                      = 392.688 um
+   height                             60.48 + 2 x 129.6 + 10.8 + 4.32
+                                      = 334.800 um
+   channels between tiles             10.8 um
+   south band                         60.48 um
+   die area                           131,474 um2
+   aspect                             1.17
+   =================================  ========================================
 
 Static IR drop is shared as 0.8% in the tile and 2.2% at the top, with 4 mW
 per 256x256 and 1.5 mW per 256x64 SRAM.

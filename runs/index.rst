@@ -1,0 +1,29 @@
+.. ======================================================================
+.. index.rst  Table of layout and sign-off runs
+.. ======================================================================
+
+=================
+Quagga-ABW Runs
+=================
+
+Each row is one run that reached the stage shown. Slacks are at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's
+uncertainties, from the flow's own timer with ideal clocks before the clock
+tree. The commit is the one whose sources the run used. Runs that decided
+something have a record (.rst) of the name given, beside this file.
+
+.. table:: Runs
+
+   ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ========================
+   Run   Level        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Cells    Area (um2)    Commit   Record
+   ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ========================
+   R001  quagga_tile  synthesis     -74       -11,456   n/a     n/a       n/a    20,276   5,586         98cc7ee  r001_first_synthesis
+   R002  quagga_abw   synthesis     -79       -20,365   n/a     n/a       n/a    22,237   3,775         98cc7ee  r001_first_synthesis
+   R003  quagga_tile  placement     0         0         n/a     0         n/a    22,950   10,127 core   35f4190  r003_tile_placement
+   R004  quagga_abw   placement     -292      -9,032    n/a     n/a       n/a    n/a      131,474 die   35f4190  r004_top_placement
+   ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ========================
+
+Synthesis slacks (R001, R002) are by ideal clocks and wires by fan-out
+before any repair, so they only rank paths. The tile's core area in R003
+is the placement area at 58% utilization. R003's overflow is from a global
+route run only to read congestion.
