@@ -59,6 +59,14 @@ define layout_script
 	    RUN_SCRIPT=$(abspath $(3)) RUN_LOG_NAME_STEM=$(basename $(notdir $(4))) run
 endef
 
+# $(call timer_script,SCRIPT,LOG,SETTINGS) runs a timing script of our own
+# in the router's timer, outside the flow. SETTINGS are environment
+# assignments that the script reads. The script's exit status is the step's.
+define timer_script
+	$(3) laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit $(1) > $(2) 2>&1 \
+	    || { tail -30 $(2); exit 1; }
+endef
+
 # ----------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------
