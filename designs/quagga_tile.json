@@ -31,6 +31,7 @@
   "bench": {
     "top": "quagga_abw_tb",
     "files": [
+      "models/fakeram_256x64.v",
       "rtl/top/quagga_abw.sv",
       "rtl/top/quagga_apb_regs.sv",
       "rtl/top/quagga_bf16_round.sv",

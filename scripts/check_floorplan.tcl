@@ -63,6 +63,11 @@ foreach line [split [read $config] "\n"] {
 }
 close $config
 
+# The top's targets name its own items, which a file of their own checks.
+if {[info exists top_tile_master]} {
+    source [file join [file dirname [info script]] check_floorplan_top.tcl]
+}
+
 foreach {key target} [list MIN_ROUTING_LAYER $tile_min_layer MAX_ROUTING_LAYER $tile_max_layer] {
     set value [expr {[dict exists $settings $key] ? [dict get $settings $key] : "unset"}]
     result "settings $key" [expr {$value eq $target}] "$value, target $target"
@@ -234,19 +239,29 @@ result "supply pins" [expr {[dict keys $supply_layers] eq [list $tile_supply_lay
 # Routing layers
 # ----------------------------------------------------------------------
 
+# Read from the DEF's wiring, since the database gives no Tcl access to
+# the shapes of a routed net: each ROUTED, FIXED, COVER or NEW names the
+# layer of the segment that follows.
 set top_level [[$tech findLayer $tile_max_layer] getRoutingLevel]
 set high {}
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] { if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend high [$net getName] ; break } }
-    }
-    foreach swire [$net getSWires] {
-        foreach shape [$swire getWires] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend high [$net getName]; break }
+set def_channel [open $::env(CHECK_DEF) r]
+set net_name ""
+set in_nets 0
+while {[gets $def_channel line] >= 0} {
+    if {[regexp {^\s*(SPECIALNETS|NETS)\s+\d+} $line]} { set in_nets 1; continue }
+    if {[regexp {^\s*END\s+(SPECIALNETS|NETS)} $line]} { set in_nets 0; continue }
+    if {!$in_nets} continue
+    if {[regexp {^\s*-\s+(\S+)} $line -> name]} { set net_name $name }
+    foreach {match layer_name} [regexp -all -inline {(?:ROUTED|FIXED|COVER|NEW)\s+(\S+)} $line] {
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            lappend high "$net_name on unknown layer $layer_name"
+        } elseif {[$layer getRoutingLevel] > $top_level} {
+            lappend high $net_name
         }
     }
 }
+close $def_channel
 result "routing layers" [expr {[llength $high] == 0}] \
     "[llength [lsort -unique $high]] nets above $tile_max_layer"
 
@@ -259,16 +274,15 @@ set scan_out [lmap b [$block getBTerms] { expr {[string match {scan_out*} [$b ge
 result "scan ports" [expr {[llength $scan_in] == $tile_scan_chains && [llength $scan_out] == $tile_scan_chains}] \
     "[llength $scan_in] scan inputs and [llength $scan_out] scan outputs, target $tile_scan_chains each"
 
-# The net's source, looked for back through buffers and pairs of
-# inverters, which repair puts into long nets
+# The net's source, looked for back through buffers and inverters, which
+# repair puts into long nets; an odd count of inverters is named.
 proc source_of {net} {
     set inverted 0
     for {set depth 0} {$depth < 64} {incr depth} {
         if {$net eq "NULL"} { return "" }
+        set prefix [expr {$inverted ? "inverted " : ""}]
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return "[expr {$inverted ? "inverted " : ""}]port [$bterm getName]"
-            }
+            if {[$bterm getIoType] eq "INPUT"} { return "${prefix}port [$bterm getName]" }
         }
         set driver ""
         foreach iterm [$net getITerms] {
@@ -280,9 +294,36 @@ proc source_of {net} {
         if {[string match INV* $master]} {
             set inverted [expr {!$inverted}]
         } elseif {![string match BUF* $master]} {
-            return "pin [$inst getName]/[[$driver getMTerm] getName]"
+            return "${prefix}pin [$inst getName]/[[$driver getMTerm] getName]"
         }
         set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# The clock port behind a flop, back through the tree's buffers,
+# inverters and clock gates
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$cell findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+            set net [[$cell findITerm A] getNet]
+        } else {
+            return ""
+        }
     }
     return ""
 }
@@ -313,32 +354,89 @@ result "scan flops" [expr {[llength $plain] == 0 && [llength $flops] > 0}] \
 result "scan enable" [expr {[llength $enable_off] == 0}] \
     "[expr {[llength $flops] - [llength $enable_off]}] of [llength $flops] scan enables from scan_en[expr {[llength $enable_off] ? ", not [lindex $enable_off 0]" : ""}]"
 
+# The enable's buffer tree, level by level from the port
+set enable_port [$block findBTerm scan_en]
+set tree_nets [expr {$enable_port eq "NULL" ? {} : [list [$enable_port getNet]]}]
+set tree_levels 0
+set widest 0
+while {[llength $tree_nets]} {
+    set below {}
+    foreach net $tree_nets {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            incr loads
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match BUF* $master] || [string match INV* $master]} {
+                lappend below [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        set widest [expr {max($widest, $loads)}]
+    }
+    set tree_nets $below
+    incr tree_levels
+}
+result "scan enable tree" [expr {$tree_levels > 1 && $widest <= $tile_scan_enable_fanout}] \
+    "$tree_levels levels of nets, at most $widest loads a net, allowed $tile_scan_enable_fanout"
+
+# Each chain runs from its scan input through SI and QN to its output.
+# Every stage inverts, so an odd chain needs one more inverter before
+# its output to repeat its input unchanged.
 if {$self_fed == [llength $flops]} {
-    puts "NOTE scan chains: not stitched yet, each flop feeds its own scan input; ports checked"
+    result "scan chains" 0 "not stitched, each of [llength $flops] flops feeds its own scan input"
 } else {
-    # Each chain runs from its scan input through SI and QN to its output.
     set ends {}
     foreach port $scan_out {
         dict set ends [source_of [$port getNet]] [$port getName]
     }
     set chains {}
+    set lengths {}
     set on_chains 0
     set chains_ok 1
+    set mixed {}
+    set sync_ends {}
     foreach port $scan_in {
         set source "port [$port getName]"
         set length 0
+        set roots {}
+        set last ""
         while {[dict exists $next_of $source] && $length <= [llength $flops]} {
-            set source "pin [dict get $next_of $source]/QN"
+            set last [dict get $next_of $source]
+            dict set roots [clock_root [$block findInst $last]] 1
+            set source "pin $last/QN"
             incr length
         }
-        set ended [expr {[dict exists $ends $source] ? [dict get $ends $source] : "open"}]
-        if {$ended eq "open" || $length == 0 || $length > $tile_scan_max_flops} { set chains_ok 0 }
+        if {[dict size $roots] > 1 || [dict exists $roots ""]} {
+            lappend mixed "[$port getName] on [join [lmap root [dict keys $roots] { expr {$root eq "" ? "no clock port" : $root} }] {, }]"
+        }
+        if {$last ne "" && [regexp $tile_scan_sync_first $last]} { lappend sync_ends "[$port getName] ends on $last" }
+        set wanted [expr {$length % 2 ? "inverted " : ""}]
+        set other  [expr {$length % 2 ? "" : "inverted "}]
+        if {[dict exists $ends $wanted$source]} {
+            set ended "[dict get $ends $wanted$source] unchanged"
+        } elseif {[dict exists $ends $other$source]} {
+            set ended "[dict get $ends $other$source] inverted"
+            set chains_ok 0
+        } else {
+            set ended "open"
+            set chains_ok 0
+        }
+        if {$length == 0 || $length > $tile_scan_max_flops} { set chains_ok 0 }
         lappend chains "[$port getName] $length flops to $ended"
+        lappend lengths $length
         incr on_chains $length
     }
-    if {$on_chains != [llength $flops] - $self_fed || $self_fed} { set chains_ok 0 }
+    if {$on_chains != [llength $flops] || $self_fed} { set chains_ok 0 }
     result "scan chains" $chains_ok \
         "[join $chains {, }]; $on_chains of [llength $flops] flops on chains, at most $tile_scan_max_flops a chain"
+
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    result "scan balance" [expr {$spread <= $tile_scan_balance}] \
+        "lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], allowed spread $tile_scan_balance"
+    result "scan clocks" [expr {[llength $mixed] == 0}] \
+        [expr {[llength $mixed] ? "more than one clock port or none: [join $mixed {; }]" : "each chain on one clock port"}]
+    result "scan chain ends" [expr {[llength $sync_ends] == 0}] \
+        [expr {[llength $sync_ends] ? [join $sync_ends {; }] : "no chain ends on a synchronizer's first stage"}]
 }
 
 # ----------------------------------------------------------------------

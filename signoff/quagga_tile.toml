@@ -6,9 +6,9 @@ include = "signoff/quagga_tile.limits.toml"
 design  = "designs/quagga_tile.json"
 
 [files]
-synth = "build/quagga_tile/synth/quagga_tile.v"
-def   = "build/quagga_tile/views/quagga_tile.def"
-gds   = "build/quagga_tile/views/quagga_tile.gds"
+synth = "build/quagga_tile/layout/results/asap7/quagga_tile/base/1_2_yosys.v"
+def   = "build/quagga_tile/layout/results/asap7/quagga_tile/base/6_final.def"
+gds   = "build/quagga_tile/layout/results/asap7/quagga_tile/base/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -21,6 +21,31 @@ sdc  = ["constraints/quagga_tile.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/quagga_tile.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# Shares of the period from the tile budget table of the specification,
+# the same in both modes, with hold budgets of 0
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name      = ["rst", "tile_id", "wb_valid", "wb_kind", "wb_tiles", "wb_bank", "wb_addr", "wb_data",
+             "cmd_valid", "cmd_phase_b", "cmd_addr", "cmd_bank", "bc_valid", "bc_p", "bc_ds",
+             "drain_valid", "drain_tile", "drain_bank", "drain_word", "scan_en", "scan_in"]
+input_pct = [0, 55]
+
+[[timing.port]]
+name      = "stall"
+input_pct = [0, 50]
+
+[[timing.port]]
+name       = ["part_valid", "part_data", "drain_data", "scan_out"]
+output_pct = [0, 55]
 
 # ----------------------------------------------------------------------
 # Macros

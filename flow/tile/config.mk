@@ -83,6 +83,35 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY_LB_ADDON = 0.20
 export PLACE_PINS_ARGS        = -min_distance 3 -min_distance_in_tracks -corner_avoidance 2
 
+# The chains are stitched by location after the first placement, so that
+# the pin placer puts each scan pin beside its chain's end.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# BUFx12 and larger, with the skew bounded, since the tree builder would
+# otherwise spend skew on setup. The top balances its own registers to
+# the tile's flops, so the tile's spread must stay small. BUFx12 alone
+# took 7 levels and 243 to 257 ps at SS; with BUFx16f and BUFx24 too,
+# the insertion delay was 196 to 213 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+                  -root_buf BUFx24_ASAP7_75t_L -max_skew 20
+
+# Repair waits for the port budgets of the built tree, which the
+# constraints take from the mean clock arrival at the flops. The flow
+# unsets SDC_FILE before the tree, so the path goes under its own name.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TILE_SDC_FILE          = $(SDC_FILE)
+export PRE_CTS_TCL            = $(TILE_DIR)/clock_tree_setup.tcl
+export POST_CTS_TCL           = $(TILE_DIR)/clock_tree_done.tcl
+
+# Hold reads 4 to 6 ps worse inside the top's flat timing than here.
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
+
 # ----------------------------------------------------------------------
 # Stage reports
 # ----------------------------------------------------------------------
@@ -90,3 +119,6 @@ export PLACE_PINS_ARGS        = -min_distance 3 -min_distance_in_tracks -corner_
 export POST_PDN_TCL           = $(TILE_DIR)/floorplan_done.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TILE_DIR)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL  = $(TILE_DIR)/detail_place_done.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(TILE_DIR)/global_route_done.tcl
+export POST_DETAIL_ROUTE_TCL  = $(TILE_DIR)/detail_route_done.tcl
+export POST_FINAL_REPORT_TCL  = $(TILE_DIR)/final_done.tcl

@@ -2,12 +2,12 @@
 # stage_report.tcl  DEF and slow-corner timing at the end of a stage
 # ----------------------------------------------------------------------
 
-proc stage_report {stage {timed 1}} {
+proc stage_report {stage {timed 1} {def 1}} {
     set results $::env(RESULTS_DIR)
     set reports $::env(REPORTS_DIR)
 
     # DEF beside the database, for the open tools and the checks
-    write_def $results/$stage.def
+    if {$def} { write_def $results/$stage.def }
 
     set summary [open $reports/${stage}_summary.rpt w]
     puts $summary "stage        $stage"

@@ -1,0 +1,2 @@
+# The first scan input of the netlist is tied low, which cuts its chain.
+0,/\.SI([^)]*)/s//.SI(1'b0)/
