@@ -102,7 +102,7 @@ module quagga_compute (
         .rst         (rst),
         .scan_en     (scan_en),
         .stall       (stall),
-        .stage_valid (stage_valid[14:7]),
+        .stage_valid (stage_valid[15:7]),
         .part_data   (part_data),
         .tree_sum    (tree_sum)
     );
@@ -112,7 +112,7 @@ module quagga_compute (
         .rst            (rst),
         .scan_en        (scan_en),
         .stall          (stall),
-        .stage_valid    (stage_valid[23:14]),
+        .stage_valid    (stage_valid[24:14]),
         .tree_sum       (tree_sum),
         .ld_rdata       (ld_rdata),
         .scale_c        (scale_c),

@@ -7,7 +7,7 @@ module quagga_reduce (
     input  logic         rst,
     input  logic         scan_en,
     input  logic         stall,
-    input  logic [14:7]  stage_valid,
+    input  logic [15:7]  stage_valid,
     input  logic [255:0] part_data,
     output logic [31:0]  tree_sum
 );
@@ -35,6 +35,31 @@ module quagga_reduce (
     end
 
     // ------------------------------------------------------------------
+    // Landing registers, s then dp
+    // ------------------------------------------------------------------
+
+    // The partial registers are placed at the tiles' pins and these at the
+    // tree, so that a partial crosses the band in a cycle of its own and the
+    // tree stays in one place.
+    logic             landed_clk;
+    logic [7:0][31:0] landed;
+
+    quagga_clock_gate u_landed_gate (
+        .clk       (clk),
+        .enable    (rst | ((stage_valid[8] | stage_valid[9]) & ~stall)),
+        .scan_en   (scan_en),
+        .gated_clk (landed_clk)
+    );
+
+    always_ff @(posedge landed_clk) begin
+        if (rst) begin
+            landed <= '0;
+        end else begin
+            landed <= partial;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Level 1, pairs of tiles
     // ------------------------------------------------------------------
 
@@ -46,17 +71,17 @@ module quagga_reduce (
         quagga_fadd u_fadd (
             .clk     (clk),
             .rst     (rst),
-            .enable  ((stage_valid[8] | stage_valid[9]) & ~stall),
+            .enable  ((stage_valid[9] | stage_valid[10]) & ~stall),
             .scan_en (scan_en),
-            .a       (partial[2 * pair]),
-            .b       (partial[2 * pair + 1]),
+            .a       (landed[2 * pair]),
+            .b       (landed[2 * pair + 1]),
             .sum     (level_one_sum[pair])
         );
     end
 
     quagga_clock_gate u_level_one_gate (
         .clk       (clk),
-        .enable    (rst | ((stage_valid[9] | stage_valid[10]) & ~stall)),
+        .enable    (rst | ((stage_valid[10] | stage_valid[11]) & ~stall)),
         .scan_en   (scan_en),
         .gated_clk (level_one_clk)
     );
@@ -81,7 +106,7 @@ module quagga_reduce (
         quagga_fadd u_fadd (
             .clk     (clk),
             .rst     (rst),
-            .enable  ((stage_valid[10] | stage_valid[11]) & ~stall),
+            .enable  ((stage_valid[11] | stage_valid[12]) & ~stall),
             .scan_en (scan_en),
             .a       (level_one[2 * pair]),
             .b       (level_one[2 * pair + 1]),
@@ -91,7 +116,7 @@ module quagga_reduce (
 
     quagga_clock_gate u_level_two_gate (
         .clk       (clk),
-        .enable    (rst | ((stage_valid[11] | stage_valid[12]) & ~stall)),
+        .enable    (rst | ((stage_valid[12] | stage_valid[13]) & ~stall)),
         .scan_en   (scan_en),
         .gated_clk (level_two_clk)
     );
@@ -114,7 +139,7 @@ module quagga_reduce (
     quagga_fadd u_level_three_fadd (
         .clk     (clk),
         .rst     (rst),
-        .enable  ((stage_valid[12] | stage_valid[13]) & ~stall),
+        .enable  ((stage_valid[13] | stage_valid[14]) & ~stall),
         .scan_en (scan_en),
         .a       (level_two[0]),
         .b       (level_two[1]),
@@ -123,7 +148,7 @@ module quagga_reduce (
 
     quagga_clock_gate u_level_three_gate (
         .clk       (clk),
-        .enable    (rst | ((stage_valid[13] | stage_valid[14]) & ~stall)),
+        .enable    (rst | ((stage_valid[14] | stage_valid[15]) & ~stall)),
         .scan_en   (scan_en),
         .gated_clk (level_three_clk)
     );

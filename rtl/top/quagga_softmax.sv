@@ -7,7 +7,7 @@ module quagga_softmax (
     input  logic         rst,
     input  logic         scan_en,
     input  logic         stall,
-    input  logic [23:14] stage_valid,
+    input  logic [24:14] stage_valid,
     input  logic [31:0]  tree_sum,
     input  logic [63:0]  ld_rdata,
     input  logic [31:0]  scale_c,
@@ -56,7 +56,7 @@ module quagga_softmax (
     quagga_fmul u_scale_score (
         .clk     (clk),
         .rst     (rst),
-        .enable  (stage_valid[14] & ~stall),
+        .enable  (stage_valid[15] & ~stall),
         .scan_en (scan_en),
         .a       (scale_c),
         .b       (tree_sum),
@@ -65,7 +65,7 @@ module quagga_softmax (
 
     quagga_clock_gate u_scaled_score_gate (
         .clk       (clk),
-        .enable    (rst | (stage_valid[15] & ~stall)),
+        .enable    (rst | (stage_valid[16] & ~stall)),
         .scan_en   (scan_en),
         .gated_clk (scaled_score_clk)
     );
@@ -81,7 +81,7 @@ module quagga_softmax (
     quagga_fadd u_subtract_l (
         .clk     (clk),
         .rst     (rst),
-        .enable  (stage_valid[16] & ~stall),
+        .enable  (stage_valid[17] & ~stall),
         .scan_en (scan_en),
         .a       (scaled_score),
         .b       ({~row_l[31], row_l[30:0]}),
@@ -90,7 +90,7 @@ module quagga_softmax (
 
     quagga_clock_gate u_exponent_input_gate (
         .clk       (clk),
-        .enable    (rst | (stage_valid[17] & ~stall)),
+        .enable    (rst | (stage_valid[18] & ~stall)),
         .scan_en   (scan_en),
         .gated_clk (exponent_input_clk)
     );
@@ -116,15 +116,15 @@ module quagga_softmax (
         .clk           (clk),
         .rst           (rst),
         .scan_en       (scan_en),
-        .enable_first  (stage_valid[18] & ~stall),
-        .enable_second (stage_valid[19] & ~stall),
+        .enable_first  (stage_valid[19] & ~stall),
+        .enable_second (stage_valid[20] & ~stall),
         .x             (exponent_input),
         .result        (exponential)
     );
 
     quagga_clock_gate u_unmasked_probability_gate (
         .clk       (clk),
-        .enable    (rst | (stage_valid[20] & ~stall)),
+        .enable    (rst | (stage_valid[21] & ~stall)),
         .scan_en   (scan_en),
         .gated_clk (unmasked_probability_clk)
     );
@@ -151,7 +151,7 @@ module quagga_softmax (
     quagga_fadd u_subtract_d (
         .clk     (clk),
         .rst     (rst),
-        .enable  (stage_valid[15] & ~stall),
+        .enable  (stage_valid[16] & ~stall),
         .scan_en (scan_en),
         .a       (tree_sum),
         .b       ({~row_d[31], row_d[30:0]}),
@@ -160,7 +160,7 @@ module quagga_softmax (
 
     quagga_clock_gate u_gradient_difference_gate (
         .clk       (clk),
-        .enable    (rst | (stage_valid[16] & ~stall)),
+        .enable    (rst | (stage_valid[17] & ~stall)),
         .scan_en   (scan_en),
         .gated_clk (gradient_difference_clk)
     );
@@ -176,7 +176,7 @@ module quagga_softmax (
     quagga_fmul u_scale_gradient (
         .clk     (clk),
         .rst     (rst),
-        .enable  (stage_valid[17] & ~stall),
+        .enable  (stage_valid[18] & ~stall),
         .scan_en (scan_en),
         .a       (scale_g),
         .b       (gradient_difference),
@@ -185,7 +185,7 @@ module quagga_softmax (
 
     quagga_clock_gate u_scaled_gradient_gate (
         .clk       (clk),
-        .enable    (rst | (stage_valid[18] & ~stall)),
+        .enable    (rst | (stage_valid[19] & ~stall)),
         .scan_en   (scan_en),
         .gated_clk (scaled_gradient_clk)
     );
@@ -212,7 +212,7 @@ module quagga_softmax (
     ) u_probability_gradient (
         .clk     (clk),
         .rst     (rst),
-        .enable  (stage_valid[21] & ~stall),
+        .enable  (stage_valid[22] & ~stall),
         .scan_en (scan_en),
         .a       ({1'b0, unmasked_probability, 16'd0}),
         .b       (scaled_gradient),
@@ -221,16 +221,22 @@ module quagga_softmax (
 
     quagga_clock_gate u_unrounded_gradient_gate (
         .clk       (clk),
-        .enable    (rst | (stage_valid[22] & ~stall)),
+        .enable    (rst | (stage_valid[23] & ~stall)),
         .scan_en   (scan_en),
         .gated_clk (unrounded_gradient_clk)
     );
 
+    // The scheduler's mask belongs to this triple only up to this stage, so
+    // it is taken along for step 8.
+    logic masked;
+
     always_ff @(posedge unrounded_gradient_clk) begin
         if (rst) begin
             unrounded_gradient <= 32'd0;
+            masked             <= 1'b0;
         end else begin
             unrounded_gradient <= score_gradient_product;
+            masked             <= mask;
         end
     end
 
@@ -248,7 +254,7 @@ module quagga_softmax (
 
     quagga_clock_gate u_output_gate (
         .clk       (clk),
-        .enable    (rst | (stage_valid[23] & ~stall)),
+        .enable    (rst | (stage_valid[24] & ~stall)),
         .scan_en   (scan_en),
         .gated_clk (output_clk)
     );
@@ -257,7 +263,7 @@ module quagga_softmax (
         if (rst) begin
             probability_magnitude <= 15'd0;
             score_gradient        <= 16'd0;
-        end else if (mask) begin
+        end else if (masked) begin
             probability_magnitude <= 15'd0;
             score_gradient        <= 16'd0;
         end else begin
