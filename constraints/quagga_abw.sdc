@@ -96,8 +96,12 @@ stream_budget {sg_*} [expr {0.445 / 1.111 * $clk_period}] $clk_outside
 # Compute reset
 stream_budget {rst_n} [expr {0.50 * $clk_period}] $clk_outside
 
-# Scan
-stream_budget {scan_en scan_in[*] scan_out[*]} [expr {0.20 * $clk_period}] $clk_outside
+# Scan, but for the chain of the pclk flops
+set clk_scan {scan_en}
+for {set bit 0} {$bit < 63} {incr bit} {
+    lappend clk_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+stream_budget $clk_scan [expr {0.20 * $clk_period}] $clk_outside
 
 # ----------------------------------------------------------------------
 # Clock pclk: APB
@@ -108,6 +112,10 @@ set pclk_outside [at_mean_arrival pclk]
 # APB port and its reset
 stream_budget {psel penable pwrite paddr[*] pwdata[*] prdata[*] pready pslverr presetn} \
     [expr {0.50 * $pclk_period}] $pclk_outside
+
+# Scan chain of the pclk flops. The layout stitches the top's chains one
+# clock each, and the pclk flops, the fewest, take the last chain.
+stream_budget {scan_in[63] scan_out[63]} [expr {0.20 * $pclk_period}] $pclk_outside
 
 # ----------------------------------------------------------------------
 # Crossings between clk and pclk

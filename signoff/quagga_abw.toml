@@ -5,9 +5,16 @@
 include = "signoff/quagga_abw.limits.toml"
 design  = "designs/quagga_abw.json"
 
+# A run on another build folder or on other tile views names them with
+# -D build=DIR or -D tile_views=DIR.
+[vars]
+build      = "build"
+tile_views = "build/quagga_tile/views"
+
 [files]
-synth = "build/quagga_abw/synth/quagga_abw.v"
-def   = "build/quagga_abw/layout/results/asap7/quagga_abw/base/3_5_place_dp.def"
+synth = "$build/quagga_abw/synth/quagga_abw.v"
+def   = "$build/quagga_abw/layout/results/asap7/quagga_abw/base/6_final.def"
+gds   = "$build/quagga_abw/layout/results/asap7/quagga_abw/base/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -56,8 +63,8 @@ model = ["models/fakeram_256x64.v"]
 
 [[macro]]
 name = "quagga_tile"
-lef  = "build/quagga_tile/views/quagga_tile.lef"
-lib  = { slow = "build/quagga_tile/views/quagga_tile_slow.lib", typical = "build/quagga_tile/views/quagga_tile_typ.lib", fast = "build/quagga_tile/views/quagga_tile_fast.lib" }
+lef  = "$tile_views/quagga_tile.lef"
+lib  = { slow = "$tile_views/quagga_tile_slow.lib", typical = "$tile_views/quagga_tile_typ.lib", fast = "$tile_views/quagga_tile_fast.lib" }
 
 # ----------------------------------------------------------------------
 # Scan

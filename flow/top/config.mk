@@ -71,6 +71,43 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY_LB_ADDON = 0.20
 export PLACE_PINS_ARGS        = -min_distance 3 -min_distance_in_tracks -corner_avoidance 2
 
+# The side pins of the streams need both horizontal layers to fit beside
+# the band.
+export IO_PLACER_H            = M4 M6
+
+# The top's own chains are stitched by location after the first
+# placement, so that the pin placer puts each scan pin beside its chain.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# As in the tile, with the skew bounded. The tiles' views carry their own
+# insertion delay, against which the tree balances the top's registers.
+export CTS_ARGS = -repair_clock_nets \
+                  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+                  -root_buf BUFx24_ASAP7_75t_L -max_skew 30
+
+# Repair waits for the port budgets of the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE           = $(SDC_FILE)
+export PRE_CTS_TCL            = $(TOP_DIR)/clock_tree_setup.tcl
+export POST_CTS_TCL           = $(TOP_DIR)/clock_tree_done.tcl
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------
+# Routing and final report
+# ----------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL  = $(TOP_DIR)/global_route_done.tcl
+export PRE_FINAL_REPORT_TCL   = $(TOP_DIR)/final_report_setup.tcl
+
+# The kit has no layout of the fakeram SRAMs, and the tile's layout is
+# merged once the tile is routed.
+export GDS_ALLOW_EMPTY        = (fakeram.*|quagga_tile)
+
 # ----------------------------------------------------------------------
 # Stage reports
 # ----------------------------------------------------------------------

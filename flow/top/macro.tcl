@@ -41,7 +41,7 @@ for {set index 0} {$index < $top_tile_columns * $top_tile_rows} {incr index} {
     set row    [expr {$index / $top_tile_columns}]
     set x [expr {$x0 + $column * ($tile_width + $top_channel)}]
     set y [expr {$y0 + $row * ($tile_height + $top_channel)}]
-    place_fixed [dict get $tiles $name] $x $y R0
+    place_fixed [dict get $tiles $name] $x $y $top_tile_orient
 }
 
 # ----------------------------------------------------------------------
@@ -64,3 +64,9 @@ foreach inst [concat [dict values $tiles] $srams] {
     puts [format "%-16s %9.3f %9.3f %s" [$inst getName] \
               [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
 }
+
+# ----------------------------------------------------------------------
+# Compute region
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] regions.tcl]

@@ -2,8 +2,8 @@
 # pins.tcl  Top pins by edge, buses kept together
 # ----------------------------------------------------------------------
 #
-# The streams take the west and east edges beside the band and tile row
-# 0, and the rest the south edge clear of the SRAM. The clock pin is
+# The streams take the west and east edges beside the band, and the rest
+# the south edge clear of the SRAM. The clock pin is
 # fixed at the centre of the south edge; the pin placer puts the others
 # near their logic after the first global placement.
 
@@ -31,9 +31,10 @@ proc ports_of {patterns} {
 }
 set ::top_clock_port $top_clock_port
 
-# West and east from the south edge up to the top of tile row 0
-set tile_master [[ord::get_db] findMaster $top_tile_master]
-set side_top [expr {$top_band + double([$tile_master getHeight]) / $dbu}]
+# West and east beside the band. Above it the streams would reach their
+# logic only through the side margins, where 800 wires from the west
+# overflowed global routing, so the pins keep to the band on M4 and M6.
+set side_top [expr {$top_band - $top_tile_halo}]
 set_io_pin_constraint -pin_names [ports_of $top_west_ports] -region left:0-$side_top
 set_io_pin_constraint -pin_names [ports_of $top_east_ports] -region right:0-$side_top
 
