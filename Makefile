@@ -107,12 +107,12 @@ $(eval $(call stage,TILE,2_3_floorplan_tapcell,$(TILE_RES)/2_2_floorplan_macro.o
 $(eval $(call stage,TILE,2_4_floorplan_pdn,$(TILE_RES)/2_3_floorplan_tapcell.odb,\
     $(TILE_TCL)/pdn.tcl $(TILE_TCL)/floorplan_done.tcl $(REPORT_HOOKS),\
     do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call stage,TILE,3_1_place_gp_skip_io,$(TILE_RES)/2_4_floorplan_pdn.odb,,\
-    do-3_1_place_gp_skip_io))
+$(eval $(call stage,TILE,3_1_place_gp_skip_io,$(TILE_RES)/2_4_floorplan_pdn.odb,\
+    $(TILE_TCL)/scan_stitch.tcl $(TILE_TCL)/floorplan_targets.tcl,do-3_1_place_gp_skip_io))
 $(eval $(call stage,TILE,3_2_place_iop,$(TILE_RES)/3_1_place_gp_skip_io.odb,,\
     do-3_2_place_iop))
 $(eval $(call stage,TILE,3_3_place_gp,$(TILE_RES)/3_2_place_iop.odb,\
-    $(TILE_TCL)/global_place_done.tcl $(REPORT_HOOKS),do-3_3_place_gp))
+    $(TILE_TCL)/global_place_done.tcl $(TILE_TCL)/scan_enable.tcl $(REPORT_HOOKS),do-3_3_place_gp))
 $(eval $(call stage,TILE,3_4_place_resized,$(TILE_RES)/3_3_place_gp.odb,,\
     do-3_4_place_resized))
 $(eval $(call stage,TILE,3_5_place_dp,$(TILE_RES)/3_4_place_resized.odb,\
@@ -139,13 +139,56 @@ place-tile: $(TILE_RES)/3_5_place_dp.odb $(TILE_REP)/3_5_place_dp.png
 	$(MAKE) --no-print-directory check-floorplan-tile CHECK_STAGE=3_5_place_dp
 
 # ----------------------------------------------------------------------
+# Tile: clock tree, routing and GDS
+# ----------------------------------------------------------------------
+
+TIMING_HOOKS = $(REPORT_HOOKS) $(TILE_TCL)/timing_report.tcl
+
+$(eval $(call stage,TILE,4_1_cts,$(TILE_RES)/3_5_place_dp.odb,\
+    $(TILE_TCL)/clock_tree_setup.tcl $(TILE_TCL)/clock_tree_done.tcl $(TILE_TCL)/scan_reorder.tcl \
+    $(TILE_TCL)/floorplan_targets.tcl $(TIMING_HOOKS),\
+    do-4_1_cts do-4_cts))
+
+$(eval $(call stage,TILE,5_1_grt,$(TILE_RES)/4_1_cts.odb,\
+    $(TILE_TCL)/global_route_done.tcl $(TIMING_HOOKS),do-5_1_grt))
+$(eval $(call stage,TILE,5_2_route,$(TILE_RES)/5_1_grt.odb,\
+    $(TILE_TCL)/detail_route_done.tcl $(REPORT_HOOKS),do-5_2_route))
+$(eval $(call stage,TILE,5_3_fillcell,$(TILE_RES)/5_2_route.odb,,\
+    do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call stage,TILE,6_1_fill,$(TILE_RES)/5_3_fillcell.odb,,\
+    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc))
+$(eval $(call stage,TILE,6_final,$(TILE_RES)/6_1_fill.odb,\
+    $(TILE_TCL)/final_done.tcl $(TIMING_HOOKS),do-6_report))
+
+# The final stage also writes the DEF, netlist and SPEF; the GDS merges
+# that DEF with the cells' layouts.
+$(TILE_RES)/6_final.gds: $(TILE_RES)/6_final.odb
+	rm -f $@
+	$(call layout,$(TILE_CFG),$(TILE_WORK),$(TILE_NET),$(TILE_SETTINGS) do-gds)
+	@test -s $@
+
+.PHONY: cts-tile grt-tile route-tile final-tile
+cts-tile: $(TILE_RES)/4_1_cts.odb
+	@cat $(TILE_REP)/4_1_cts_summary.rpt $(TILE_REP)/4_1_cts_timing.rpt
+
+grt-tile: $(TILE_RES)/5_1_grt.odb
+	@cat $(TILE_REP)/5_1_grt_summary.rpt $(TILE_REP)/5_1_grt_timing.rpt
+
+route-tile: $(TILE_RES)/5_3_fillcell.odb
+	@cat $(TILE_REP)/5_2_route_summary.rpt
+
+final-tile: $(TILE_RES)/6_final.gds $(TILE_REP)/6_final.png
+	@cat $(TILE_REP)/6_final_summary.rpt $(TILE_REP)/6_final_timing.rpt
+	$(MAKE) --no-print-directory check-floorplan-tile CHECK_STAGE=6_final
+
+# ----------------------------------------------------------------------
 # Tile: views for the top
 # ----------------------------------------------------------------------
 
-# LEF and timing views of the placed tile, one corner a session, since a
+# LEF and timing views of the routed tile, one corner a session, since a
 # view written with several corners loaded gets the slow clock-to-output.
 TILE_VIEWS = $(TILE)/views
-VIEW_INPUTS = $(TILE_RES)/3_5_place_dp.odb $(TILE_TCL)/views.tcl $(TILE_SDC)
+VIEW_INPUTS = $(TILE_RES)/6_final.odb $(TILE_TCL)/views.tcl $(TILE_SDC)
 
 $(TILE_VIEWS)/quagga_tile.lef $(TILE_VIEWS)/quagga_tile_slow.lib &: $(VIEW_INPUTS)
 	rm -f $(TILE_VIEWS)/quagga_tile.lef $(TILE_VIEWS)/quagga_tile_slow.lib
@@ -162,11 +205,28 @@ $(TILE_VIEWS)/quagga_tile_%.lib: $(VIEW_INPUTS)
 .PHONY: views-tile
 views-tile: $(TILE_VIEWS)/quagga_tile.lef $(foreach corner,slow typ fast,$(TILE_VIEWS)/quagga_tile_$(corner).lib)
 
+# Hand-off of the routed tile: GDS, netlist, parasitics, constraints and
+# DEF beside the views
+TILE_HANDOFF = $(foreach kind,v spef sdc def,$(TILE_VIEWS)/quagga_tile.$(kind))
+
+$(TILE_HANDOFF) &: $(TILE_RES)/6_final.odb
+	@mkdir -p $(TILE_VIEWS)
+	$(foreach kind,v spef sdc def,cp $(TILE_RES)/6_final.$(kind) $(TILE_VIEWS)/quagga_tile.$(kind);)
+
+$(TILE_VIEWS)/quagga_tile.gds: $(TILE_RES)/6_final.gds
+	@mkdir -p $(TILE_VIEWS)
+	cp $< $@
+
+.PHONY: handoff-tile
+handoff-tile: views-tile $(TILE_HANDOFF) $(TILE_VIEWS)/quagga_tile.gds
+	@ls -l $(TILE_VIEWS)
+
 # ----------------------------------------------------------------------
 # Tile: checks
 # ----------------------------------------------------------------------
 
 CHECK_STAGE ?= 3_5_place_dp
+TILE_CHECKS  = $(TILE)/checks
 
 # Floorplan and scan targets on a placed stage's DEF and on the flow
 # settings (the pins are placed with the first global placement)
@@ -179,13 +239,45 @@ check-floorplan-tile:
 # The check must fail on the deliberately bad case, and for its pin side.
 .PHONY: check-floorplan-bad-case
 check-floorplan-bad-case:
-	@mkdir -p $(BUILD)/flow
+	@mkdir -p $(TILE_CHECKS)
 	@if CHECK_DEF=tests/cases/tile_pin_north.def CHECK_LEFS="$(LEFS)" CHECK_CONFIG=$(TILE_CFG) \
 	    CHECK_TARGETS=$(TILE_TCL)/floorplan_targets.tcl \
-	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/flow/bad_case.log 2>&1; then \
-	    cat $(BUILD)/flow/bad_case.log; echo "check-floorplan: the bad case passed"; exit 1; fi
-	@grep "FAIL pins" $(BUILD)/flow/bad_case.log
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(TILE_CHECKS)/bad_case.log 2>&1; then \
+	    cat $(TILE_CHECKS)/bad_case.log; echo "check-floorplan: the bad case passed"; exit 1; fi
+	@grep "FAIL pins" $(TILE_CHECKS)/bad_case.log
 	@echo "check-floorplan: the bad case fails as it should"
+
+# $(call scan_bad_case,NAME,DEF,TARGETS,ITEM) runs the floorplan check on
+# a bad case, which must fail on ITEM.
+define scan_bad_case
+	@if CHECK_DEF=$(2) CHECK_LEFS="$(LEFS)" CHECK_CONFIG=$(TILE_CFG) CHECK_TARGETS=$(3) \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(TILE_CHECKS)/$(1).log 2>&1; then \
+	    cat $(TILE_CHECKS)/$(1).log; echo "check-scan: $(1) passed"; exit 1; fi
+	@grep "FAIL $(4)" $(TILE_CHECKS)/$(1).log
+	@echo "check-scan: $(1) fails as it should"
+endef
+
+# The scan check must fail on the placed DEF with its first scan input
+# taken off the net that feeds it, on the same DEF with the first clock
+# pin taken off its clock, and on targets that take every flop for a
+# synchronizer's first stage.
+.PHONY: check-scan-bad-case
+check-scan-bad-case: $(TILE_RES)/3_3_place_gp.odb
+	@mkdir -p $(TILE_CHECKS)
+	sed '0,/( [^ ]* SI )/s///' $(TILE_RES)/3_3_place_gp.def > $(TILE_CHECKS)/scan_cut.def
+	sed '0,/( [^ ]* CLK )/s///' $(TILE_RES)/3_3_place_gp.def > $(TILE_CHECKS)/clock_cut.def
+	@for cut in scan_cut clock_cut; do \
+	    if cmp -s $(TILE_RES)/3_3_place_gp.def $(TILE_CHECKS)/$$cut.def; then \
+	        echo "check-scan: nothing found to cut for $$cut"; exit 1; fi; done
+	$(call scan_bad_case,scan_cut,$(TILE_CHECKS)/scan_cut.def,$(TILE_TCL)/floorplan_targets.tcl,scan chains)
+	$(call scan_bad_case,clock_cut,$(TILE_CHECKS)/clock_cut.def,$(TILE_TCL)/floorplan_targets.tcl,scan clocks)
+	$(call scan_bad_case,sync_end,$(TILE_RES)/3_3_place_gp.def,tests/cases/scan_sync_end_targets.tcl,scan chain ends)
+
+# Scan shift through every chain of the routed netlist, and the same
+# netlist with a chain cut, which must fail
+.PHONY: scan-shift-tile
+scan-shift-tile: $(TILE_RES)/6_final.odb
+	scripts/scan_shift.sh all
 
 # Constraints against the placed design: unconstrained endpoints,
 # constraints that match nothing, and supply pins left open.
@@ -212,14 +304,13 @@ equivalence-tile: $(TILE_EQ)/net.v
 
 # Tile through global placement with its checks; make stops at the first
 # that fails, so the closing line counts them only when all pass.
-.PHONY: ci-flow ci
+.PHONY: ci-flow
 ci-flow: $(TILE_REP)/ci_checks.rpt
 	$(MAKE) --no-print-directory check-floorplan-tile CHECK_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory check-floorplan-bad-case
+	$(MAKE) --no-print-directory check-scan-bad-case
 	$(MAKE) --no-print-directory equivalence-tile
-	@echo "ci-flow: 4 passed, 0 failed"
-
-ci: ci-flow
+	@echo "ci-flow: 5 passed, 0 failed"
 
 # ----------------------------------------------------------------------
 # Top: synthesis
@@ -246,18 +337,50 @@ synth-top: $(TOP_SYN_NET)
 	@cat $(TOP_SYN)/results.rpt
 
 # ----------------------------------------------------------------------
+# Top: tile views after the tile's clock tree
+# ----------------------------------------------------------------------
+
+# The top's tree balances its registers to the tile's flops, which needs
+# the tile's insertion delay in its view. Until views of the routed tile
+# stand, these serve the top from its clock tree on
+# (make cts-top TOP_TILE_VIEWS=$(BUILD)/quagga_abw/tile_views).
+TOP_OWN_TILE_VIEWS = $(BUILD)/quagga_abw/tile_views
+TILE_CTS_VIEW_INPUTS = $(TILE_RES)/4_1_cts.odb flow/top/tile_views.tcl $(TILE_SDC)
+
+$(TOP_OWN_TILE_VIEWS)/quagga_tile.lef $(TOP_OWN_TILE_VIEWS)/quagga_tile_slow.lib &: $(TILE_CTS_VIEW_INPUTS)
+	rm -f $(TOP_OWN_TILE_VIEWS)/quagga_tile.lef $(TOP_OWN_TILE_VIEWS)/quagga_tile_slow.lib
+	$(call layout_script,$(TILE_CFG),$(TILE_WORK),flow/top/tile_views.tcl,tile_views_slow.log,\
+	    CORNERS=slow VIEWS_DIR=$(abspath $(TOP_OWN_TILE_VIEWS)))
+	@test -s $(TOP_OWN_TILE_VIEWS)/quagga_tile.lef && test -s $(TOP_OWN_TILE_VIEWS)/quagga_tile_slow.lib
+
+$(TOP_OWN_TILE_VIEWS)/quagga_tile_%.lib: $(TILE_CTS_VIEW_INPUTS)
+	rm -f $@
+	$(call layout_script,$(TILE_CFG),$(TILE_WORK),flow/top/tile_views.tcl,tile_views_$*.log,\
+	    CORNERS=$* VIEWS_DIR=$(abspath $(TOP_OWN_TILE_VIEWS)))
+	@test -s $@
+
+.PHONY: views-tile-cts
+views-tile-cts: $(TOP_OWN_TILE_VIEWS)/quagga_tile.lef \
+                $(foreach corner,slow typ fast,$(TOP_OWN_TILE_VIEWS)/quagga_tile_$(corner).lib)
+
+# ----------------------------------------------------------------------
 # Top: layout through detailed placement
 # ----------------------------------------------------------------------
 
+# The tile's views are taken from TOP_TILE_VIEWS, which can name a
+# frozen copy so that a change to the tile's own scripts does not lay out
+# the top again (make place-top TOP_TILE_VIEWS=DIR).
+TOP_TILE_VIEWS ?= $(TILE_VIEWS)
+
 TOP_CFG      = flow/top/config.mk
-TOP_SETTINGS = TILE_VIEWS_DIR=$(TILE_VIEWS)
+TOP_SETTINGS = TILE_VIEWS_DIR=$(TOP_TILE_VIEWS)
 TOP_WORK     = $(TOP)/layout
 TOP_RES      = $(TOP_WORK)/results/asap7/quagga_abw/base
 TOP_REP      = $(TOP_WORK)/reports/asap7/quagga_abw/base
 TOP_LOG      = $(TOP_WORK)/logs/asap7/quagga_abw/base
 TOP_TCL      = flow/top
-TILE_VIEW_FILES = $(TILE_VIEWS)/quagga_tile.lef $(TILE_VIEWS)/quagga_tile_slow.lib \
-                  $(TILE_VIEWS)/quagga_tile_typ.lib $(TILE_VIEWS)/quagga_tile_fast.lib
+TILE_VIEW_FILES = $(TOP_TILE_VIEWS)/quagga_tile.lef $(TOP_TILE_VIEWS)/quagga_tile_slow.lib \
+                  $(TOP_TILE_VIEWS)/quagga_tile_typ.lib $(TOP_TILE_VIEWS)/quagga_tile_fast.lib
 
 $(eval $(call stage,TOP,1_synth,$(TOP_NET),$(TILE_VIEW_FILES),\
     do-yosys do-1_synth))
@@ -265,18 +388,18 @@ $(eval $(call stage,TOP,2_1_floorplan,$(TOP_RES)/1_synth.odb,\
     $(TOP_TCL)/floorplan_targets.tcl $(TOP_TCL)/outline.tcl $(TILE_TCL)/scan_swap.tcl $(TOP_TCL)/pins.tcl,\
     do-2_1_floorplan))
 $(eval $(call stage,TOP,2_2_floorplan_macro,$(TOP_RES)/2_1_floorplan.odb,\
-    $(TOP_TCL)/macro.tcl,do-2_2_floorplan_macro))
+    $(TOP_TCL)/macro.tcl $(TOP_TCL)/regions.tcl,do-2_2_floorplan_macro))
 $(eval $(call stage,TOP,2_3_floorplan_tapcell,$(TOP_RES)/2_2_floorplan_macro.odb,,\
     do-2_3_floorplan_tapcell))
 $(eval $(call stage,TOP,2_4_floorplan_pdn,$(TOP_RES)/2_3_floorplan_tapcell.odb,\
     $(TOP_TCL)/pdn.tcl $(TOP_TCL)/floorplan_done.tcl $(REPORT_HOOKS),\
     do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call stage,TOP,3_1_place_gp_skip_io,$(TOP_RES)/2_4_floorplan_pdn.odb,,\
-    do-3_1_place_gp_skip_io))
+$(eval $(call stage,TOP,3_1_place_gp_skip_io,$(TOP_RES)/2_4_floorplan_pdn.odb,\
+    $(TOP_TCL)/scan_stitch.tcl $(TOP_TCL)/floorplan_targets.tcl,do-3_1_place_gp_skip_io))
 $(eval $(call stage,TOP,3_2_place_iop,$(TOP_RES)/3_1_place_gp_skip_io.odb,,\
     do-3_2_place_iop))
 $(eval $(call stage,TOP,3_3_place_gp,$(TOP_RES)/3_2_place_iop.odb,\
-    $(TOP_TCL)/global_place_done.tcl $(REPORT_HOOKS),do-3_3_place_gp))
+    $(TOP_TCL)/global_place_done.tcl $(TILE_TCL)/scan_enable.tcl $(REPORT_HOOKS),do-3_3_place_gp))
 $(eval $(call stage,TOP,3_4_place_resized,$(TOP_RES)/3_3_place_gp.odb,,\
     do-3_4_place_resized))
 $(eval $(call stage,TOP,3_5_place_dp,$(TOP_RES)/3_4_place_resized.odb,\
@@ -286,7 +409,7 @@ $(eval $(call stage,TOP,3_5_place_dp,$(TOP_RES)/3_4_place_resized.odb,\
 $(TOP_REP)/%.png: $(TOP_RES)/%.odb $(TILE_TCL)/image.tcl
 	rm -f $@
 	IMAGE_DEF=$(abspath $(TOP_RES)/$*.def) IMAGE_PNG=$(abspath $@) \
-	IMAGE_LEFS="$(LEFS) $(TILE_VIEWS)/quagga_tile.lef" \
+	IMAGE_LEFS="$(LEFS) $(TOP_TILE_VIEWS)/quagga_tile.lef" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(TILE_TCL)/image.tcl \
 	    > $(TOP_LOG)/$*_image.log 2>&1 || { tail -20 $(TOP_LOG)/$*_image.log; exit 1; }
 	@test -s $@ || { tail -5 $(TOP_LOG)/$*_image.log; echo "no picture written"; exit 1; }
@@ -297,6 +420,165 @@ floorplan-top: $(TOP_RES)/2_4_floorplan_pdn.odb $(TOP_REP)/2_floorplan.png
 
 place-top: $(TOP_RES)/3_5_place_dp.odb $(TOP_REP)/3_5_place_dp.png
 	@cat $(TOP_REP)/3_5_place_dp_summary.rpt
+	$(MAKE) --no-print-directory check-floorplan-top CHECK_STAGE=3_5_place_dp
+
+# ----------------------------------------------------------------------
+# Top: clock tree, routing and GDS
+# ----------------------------------------------------------------------
+
+TOP_TIMING_HOOKS = $(REPORT_HOOKS) $(TILE_TCL)/timing_report.tcl
+
+$(eval $(call stage,TOP,4_1_cts,$(TOP_RES)/3_5_place_dp.odb,\
+    $(TOP_TCL)/clock_tree_setup.tcl $(TOP_TCL)/clock_tree_done.tcl $(TOP_TCL)/floorplan_targets.tcl \
+    $(TOP_TIMING_HOOKS),do-4_1_cts do-4_cts))
+$(eval $(call stage,TOP,5_1_grt,$(TOP_RES)/4_1_cts.odb,\
+    $(TOP_TCL)/global_route_done.tcl $(TOP_TIMING_HOOKS),do-5_1_grt))
+$(eval $(call stage,TOP,5_2_route,$(TOP_RES)/5_1_grt.odb,,\
+    do-5_2_route))
+$(eval $(call stage,TOP,5_3_fillcell,$(TOP_RES)/5_2_route.odb,,\
+    do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call stage,TOP,6_1_fill,$(TOP_RES)/5_3_fillcell.odb,\
+    $(TOP_TCL)/final_report_setup.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+
+$(TOP_RES)/6_final.gds: $(TOP_RES)/6_1_fill.odb
+	$(call layout,$(TOP_CFG),$(TOP_WORK),$(TOP_NET),$(TOP_SETTINGS) do-gds)
+	@test -s $@
+
+.PHONY: cts-top route-top gds-top
+cts-top: $(TOP_RES)/4_1_cts.odb
+	@cat $(TOP_REP)/4_1_cts_summary.rpt $(TOP_REP)/4_1_cts_timing.rpt
+
+route-top: $(TOP_RES)/6_1_fill.odb
+	@cat $(TOP_REP)/5_1_grt_summary.rpt $(TOP_REP)/5_1_grt_timing.rpt
+
+gds-top: $(TOP_RES)/6_final.gds $(TOP_REP)/6_final.png
+	$(MAKE) --no-print-directory check-floorplan-top CHECK_STAGE=6_final
+
+# ----------------------------------------------------------------------
+# Top: checks
+# ----------------------------------------------------------------------
+
+# Floorplan, pins, layers and scan chains on a stage's DEF
+.PHONY: check-floorplan-top
+check-floorplan-top:
+	CHECK_DEF=$(TOP_RES)/$(CHECK_STAGE).def CHECK_LEFS="$(LEFS) $(TOP_TILE_VIEWS)/quagga_tile.lef" \
+	CHECK_CONFIG=$(TOP_CFG) CHECK_TARGETS=$(TOP_TCL)/floorplan_targets.tcl \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Sign-off's early run on the placed top: constraints in every mode and
+# corner, and the taps. Its best verdict is PARTIAL.
+TOP_EARLY_OUT ?= $(BUILD)/so_early
+
+.PHONY: signoff-early-top
+signoff-early-top: $(TOP_RES)/3_5_place_dp.odb
+	signoff run signoff/quagga_abw.toml --early $(TOP_RES)/3_5_place_dp.def --out $(TOP_EARLY_OUT) \
+	    -D build=$(BUILD) -D tile_views=$(TOP_TILE_VIEWS) -j $(LAYOUT_THREADS)
+
+# Slack and electrical checks on the routed top, between layouts
+TOP_SLACK_OUT ?= $(BUILD)/so_slack
+
+.PHONY: signoff-slack-top
+signoff-slack-top: $(TOP_RES)/6_final.gds
+	signoff run signoff/quagga_abw.toml --only slack,electrical --out $(TOP_SLACK_OUT) \
+	    -D build=$(BUILD) -D tile_views=$(TOP_TILE_VIEWS) -j $(LAYOUT_THREADS)
+
+# The top's check must fail on a floorplan with its key/value pins on the
+# north edge.
+.PHONY: check-floorplan-top-bad-case
+check-floorplan-top-bad-case:
+	@mkdir -p $(TOP)
+	@if CHECK_DEF=tests/cases/top_pin_north.def CHECK_LEFS="$(LEFS)" CHECK_CONFIG=$(TOP_CFG) \
+	    CHECK_TARGETS=$(TOP_TCL)/floorplan_targets.tcl \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(TOP)/bad_case.log 2>&1; then \
+	    cat $(TOP)/bad_case.log; echo "check-floorplan-top: the bad case passed"; exit 1; fi
+	@grep "FAIL pins side" $(TOP)/bad_case.log
+	@echo "check-floorplan-top: the bad case fails as it should"
+
+# ----------------------------------------------------------------------
+# Hierarchy: flat timing
+# ----------------------------------------------------------------------
+
+# Both levels' final netlists with their extracted parasitics, one corner
+# a session, in mode func.
+FLAT         = $(BUILD)/flat
+FLAT_GROUPS  = AO OA INVBUF SIMPLE SEQ
+FLAT_LIB_slow = SS
+FLAT_LIB_fast = FF
+flat_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,$(FLAT_GROUPS),\
+                $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
+            $(TILE_SRAM_LIB) $(TOP_SRAM_LIB)
+
+FLAT_INPUTS = $(TILE_VIEWS)/quagga_tile.v $(TILE_VIEWS)/quagga_tile.spef \
+              $(TOP_RES)/6_final.v $(TOP_RES)/6_final.spef
+
+# $(call flat_timing,CORNER,SDC,REPORT)
+define flat_timing
+	@mkdir -p $(FLAT)
+	rm -f $(3)
+	$(call timer_script,scripts/flat_timing.tcl,$(basename $(3)).log,\
+	    FLAT_CORNER=$(1) FLAT_LIBS="$(strip $(call flat_libs,$(FLAT_LIB_$(1))))" \
+	    FLAT_TILE_NET=$(TILE_VIEWS)/quagga_tile.v FLAT_TILE_SPEF=$(TILE_VIEWS)/quagga_tile.spef \
+	    FLAT_TOP_NET=$(TOP_RES)/6_final.v FLAT_TOP_SPEF=$(TOP_RES)/6_final.spef \
+	    FLAT_SDC=$(2) FLAT_REPORT=$(abspath $(3)))
+endef
+
+$(FLAT)/flat_%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl $(TOP_SDC)
+	$(call flat_timing,$*,$(TOP_SDC),$@)
+
+# The script must fail on a clock far faster than the design can meet.
+.PHONY: flat-timing flat-timing-bad-case
+flat-timing: $(FLAT)/flat_slow.rpt $(FLAT)/flat_fast.rpt
+
+flat-timing-bad-case: $(FLAT_INPUTS)
+	@if $(call flat_timing,slow,tests/cases/flat_timing_fast_clock.sdc,$(FLAT)/bad_case.rpt); then \
+	    echo "flat timing: the bad case passed"; exit 1; fi
+	@grep "FLAT TIMING FAIL" $(FLAT)/bad_case.rpt
+	@echo "flat timing: the bad case fails as it should"
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+# Each sign-off run has a folder of its own, since a run empties it.
+CI_OUT          = $(BUILD)/ci
+MUTANT_THREADS ?= 8
+
+.PHONY: ci ci-bench-tile ci-bench-top ci-mutants-tile ci-mutants-top ci-early-tile ci-early-top ci-reset
+ci-bench-tile:
+	signoff run signoff/quagga_tile.toml --only lock,design,bench --out $(CI_OUT)/tile_bench
+
+ci-bench-top:
+	signoff run signoff/quagga_abw.toml --only lock,design,bench --out $(CI_OUT)/top_bench
+
+ci-mutants-tile:
+	signoff run signoff/quagga_tile.toml --only mutants -j $(MUTANT_THREADS) --out $(CI_OUT)/tile_mutants
+
+ci-mutants-top:
+	signoff run signoff/quagga_abw.toml --only mutants -j $(MUTANT_THREADS) --out $(CI_OUT)/top_mutants
+
+ci-early-tile: $(TILE_RES)/3_3_place_gp.odb
+	signoff run signoff/quagga_tile.toml --early $(TILE_RES)/3_3_place_gp.def --out $(CI_OUT)/tile_early
+
+ci-early-top: $(TOP_SYN_NET)
+	signoff run signoff/quagga_abw.toml --early $(TOP_SYN_NET) --out $(CI_OUT)/top_early
+
+ci-reset:
+	scripts/reset_xcheck.sh all
+
+# Every step runs even when one before it fails, and the last line counts
+# them.
+CI_STEPS = ci-bench-tile ci-bench-top ci-mutants-tile ci-mutants-top \
+           ci-flow ci-early-tile ci-early-top ci-reset
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed$${failures:+ (failed:$$failures)}"; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------
 # Housekeeping

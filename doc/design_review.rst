@@ -1,0 +1,122 @@
+.. ======================================================================
+.. design_review.rst  Review findings on the block plan
+.. ======================================================================
+
+==============================
+Quagga-ABW Design Review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. A second review of the plan added
+cases S-1 to S-5. Each finding below was shown by a failing case, and each
+row names the fix and the test or run that covers it. Bench runs are named by
+their plusargs and are listed in section 2.
+
+.. table:: Findings, fixes and coverage
+
+   =====  ========  ========================================  ==========================================  ==========================================
+   Id     Severity  Failing case                              Fix                                         Covered by
+   =====  ========  ========================================  ==========================================  ==========================================
+   DR-1   serious   a source running ahead writes row j+2's   an accumulator bank is free only after its  ``test=block_change``, ``test=gr_hold``; ``a_acc_bank_free``
+                    partials into bank A while row j still    last dK update and last drain word, and
+                    updates and drains it                     partial words wait for it
+   DR-2   serious   a waiting load is starved, or a load and  ``kv_block_end`` ends a block, loads wait   ``test=block_change``; ``a_row_start``
+                    a row start meet, or a row starts before  for the block-end row's last read, a row
+                    the last load word lands                  starts after the last load write lands
+   DR-3   serious   at two cycles per FP32 step the latency   every FP32 step is given two cycles, N = 6  ``a_dk_latency``, ``a_broadcast_edge``; R002
+                    exceeds 32 cycles                         and the latency is fixed at 31 cycles
+                                                              (specification, section 3.2)
+   DR-4   serious   an APB write of the next block's base     the compute side takes the set only at a    ``test=apb_regs``, ``test=compute_reset``
+                    unmasks triples of the running block      block-start or ``kv_first`` row, writes
+                                                              complete after it is taken, and the set is
+                                                              resent after a compute reset
+   DR-5   serious   a read issued just before a stall is      during a stall the SRAM repeats its last    ``test=stalls``; ``operand_loads_known_data``
+                    lost while its capture flop is frozen     read
+   DR-6   serious   a stage behind a bubble repeats its       valid bits are enabled by reset or not      ``test=compute_reset``, ``test=random,seed=2``; reset check
+                    triple, and a closed gate stops the       stall, data by reset or (valid and not
+                    synchronous reset                         stall)
+   DR-7   serious   the gradient output register overwrites   egress units are never stalled, the output  ``test=stalls``; ``a_gr_stable``, ``a_credit_lost``
+                    an unaccepted beat, frozen credits are    register loads on ``gr_ready``, and drain
+                    dropped, both streams blocked hang        words are requested only with buffer room
+   DR-8   serious   the top's registers are balanced to the   the top's tree is balanced to the tiles'    flat timing; top clock tree
+                    tile clock pins, 220 ps from the tiles'   flops
+                    flops, and FF hold fails
+   DR-9   serious   two FP32 trees push the top over its      one tree takes s and then dp                R002
+                    cell budget
+   DR-10  serious   a 45 um band leaves no room to route      a band of about 60 um with the 256x64 SRAM  R004, top global route
+                    past the 256x64 SRAM                      flush with the south edge
+   DR-11  minor     a 512-bit beat cannot be written in one   a beat holds two whole tile words, one      ``test=workload``
+                    cycle over a 256-bit bus without a mask   beat every 2 cycles
+   DR-12  minor     the order of operations in dS was open    dS = bf16(P fmul(g, fsub(dp, D)))           ``test=corners``
+   DR-13  minor     the credit counter has no safe reset      it resets to zero and the receiver          ``test=compute_reset``; ``a_buffer_overflow``
+                    value after a compute reset alone         returns its depth
+   DR-14  minor     the kit's SRAM models OR writes into the  the project's own overwrite models          ``test=block_change`` with the SRAM models
+                    old word and start as X
+   DR-15  minor     0.10 um2 a cell cannot hold scan flops    the outline comes from the synthesized      R001, R003
+                                                              area with scan
+   DR-16  minor     about 785 west ports do not fit beside    stream ports extend up the west and east    R004; floorplan check (pins)
+                    the band                                  edges beside tile row 0
+   DR-17  minor     the SRAM's typical-only view keeps a      hold buffers are budgeted and SRAM-bound    tile timing report, hold at FF into the SRAM
+                    50 ps hold at FF                          figures are marked as estimates
+   S-1    serious   a late last key row of block A runs       ``kv_block_end`` marks the last row, and    ``test=block_change``
+                    against block B's queries once B's load   loads wait in LOADED until that row has
+                    is accepted                               taken its last read
+   S-2    serious   a long gradient back-pressure stalls the  the stall comes only from score-gradient    ``test=gr_hold``
+                    tiles' drain that must clear it, and the  credits; gradient back-pressure holds the
+                    block hangs                               drain and the next row's start
+   S-3    serious   a write-bus beat is lost when the stall   the write path is never stalled, since it   ``test=credit_write``; ``a_partial_in_row``
+                    freezes the tile write registers          writes only free banks and an idle SRAM
+   S-4    serious   credits returned right after reset are    ``sg_credit`` passes as many unreset        ``test=compute_reset``
+                    lost while the counter is still in reset  stages as the counter's reset
+   S-5    serious   after an APB reset alone the compute      the APB side resends its set after its own  ``test=apb_reset``
+                    side keeps a set that software cannot     reset, and the next block waits for it
+                    read back
+   =====  ========  ========================================  ==========================================  ==========================================
+
+2 Tests and runs named above
+============================
+
+The bench runs below are those of ``tb/quagga_abw_tb.sv``, which the
+sign-off bench check runs at both levels and which CI runs on every
+change. A run is named by its plusargs.
+
+.. table:: Bench runs
+
+   ============================  ==============================================
+   Run                           What it drives
+   ============================  ==============================================
+   ``test=workload``             one full load, then key rows back to back with
+                                 every output ready; prints the throughput
+   ``test=stalls``               credits withheld and ``gr_ready`` low for one
+                                 cycle and for long, from every slot cycle,
+                                 and both streams blocked together
+   ``test=block_change``         loads in any order, a late block-end row with
+                                 the next load waiting, loads offered -3 to +3
+                                 cycles from ``kv_last``, a source running ahead
+   ``test=gr_hold``              ``gr_ready`` low for more than a key row
+   ``test=credit_write``         credit stalls that begin while partial beats
+                                 arrive back to back
+   ``test=compute_reset``        ``rst_n`` alone in a row, in a load and while
+                                 stalled, with traffic and one credit a cycle
+                                 from the first cycle after it
+   ``test=apb_reset``            ``presetn`` alone while a block runs, an access
+                                 in the first ``pclk`` cycle after it
+   ``test=apb_regs``             register map, errors, and sets written in the
+                                 middle and in the last row of a block
+   ``test=corners``              mask edges, exp2 limits, special values,
+                                 sums near underflow and rounding ties
+   ``test=random,seed=N``        random data, gaps, back-pressure and credits
+                                 over several blocks (N = 1, 2, 3), with a
+                                 compute reset on even seeds
+   ============================  ==============================================
+
+The assertions named above stand in the RTL beside the logic that they
+check (``a_*`` in the top's units, the named properties in the tile).
+The reset check is ``scripts/reset_xcheck.sh``, a four-state simulation in
+which no control output may be unknown after reset. Flat timing is
+``scripts/flat_timing.tcl``, and the floorplan check is
+``scripts/check_floorplan.tcl``. R001 to R004 are the runs of
+``runs/index.rst``.
