@@ -72,8 +72,8 @@ beat stays on ``gr_data`` and ``gr_last`` until it transfers.
 ``sg`` uses credits. The block sends a beat (``sg_valid`` = 1 for one cycle)
 only when it holds a credit, and each cycle with ``sg_credit`` = 1 returns
 one. The credit counter resets to zero, so the receiver must return its full
-depth after every compute reset. A credit in the first cycle after ``rst_n``
-is sampled high is counted. The counter holds up to 255 credits.
+depth after every compute reset. A credit is counted from the edge that
+first samples ``rst_n`` high onwards. The counter holds up to 255 credits.
 
 2.2 Query load stream
 ---------------------
@@ -237,6 +237,6 @@ resource.
                                                   is zero, the set is sent again
    APB reset during traffic                       the running block is unaffected. The next block
                                                   waits for the reset set to be taken
-   ``sg_credit`` during the compute reset          ignored. From the first cycle after ``rst_n`` is
-                                                  sampled high it is counted
+   ``sg_credit`` during the compute reset          ignored. From the edge that first samples
+                                                  ``rst_n`` high it is counted
    =============================================  ==================================================

@@ -201,7 +201,9 @@ updates them in triple order:
     dK[d] = fadd(dK[d], bmul(dS, q_r[d]))
 
 A masked triple adds zero, which still flushes a subnormal partial and
-canonicalizes a NaN. The accumulators after triple 255 leave on the gradient
+canonicalizes a NaN. Its P and dS are +0 and pass through the same
+multiply, so an infinite q_r[d] or do_r[d] makes that update NaN
+(section 2.2), masked or not. The accumulators after triple 255 leave on the gradient
 stream.
 
 3 Structure and pipeline
@@ -389,7 +391,7 @@ its gate open (DR-6).
 
 The write path is not frozen. It writes only free banks and an SRAM that has
 no read outstanding, so a beat on the bus during a stall lands as it would
-without one, and no beat is lost (second review, case 3).
+without one, and no beat is lost (design review, S-3).
 
 During a stall the tile SRAM repeats its last read: its address register is
 frozen with chip enable on and write enable off, so the read data survives
@@ -421,18 +423,20 @@ again. The compute side then asks the APB side for the whole register set,
 and the first row of the next block waits until it has been taken. The
 score-gradient credit counter resets to zero, and the receiver returns its
 depth after the reset. ``sg_credit`` passes through as many unreset delay
-stages as the counter's reset passes, so a credit in the first cycle after
-``rst_n`` is sampled high is counted (second review, case 4).
+stages as the counter's reset passes, so every credit from the edge that
+first samples ``rst_n`` high onwards is counted (design review, S-4).
 
 An APB reset alone returns the registers to their reset values, and the APB
 side then sends that whole set to the compute side. A block already running
 keeps the values it took at its first row. The first row of the next block
 waits until the APB side has left reset and its set has been taken, so no
-block runs with a set that software can no longer read back (second review,
-case 5).
+block runs with a set that software can no longer read back (design review,
+S-5). A row with ``kv_first`` inside a running block, which also takes a
+set, waits in the same way and takes the reset set.
 
 At power-up both resets are asserted together for at least four cycles of
-their own clocks. They may be released in either order, since the compute
+their own clocks, and a reset asserted alone also lasts at least four cycles
+of its own clock. They may be released in either order, since the compute
 side takes no set until the APB side has left reset and sent one.
 
 While the logic behind a port is in reset the port accepts nothing:
