@@ -58,7 +58,6 @@ set hops_before 0
 set hops_after 0
 set on_chains 0
 for {set chain 0} {$chain < $tile_scan_chains} {incr chain} {
-    set head_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set flops {}
     set source "scan_in\[$chain\]"
     while {[dict exists $next_of $source]} {

@@ -1,2 +1,5 @@
-# The first scan input of the netlist is tied low, which cuts its chain.
+# ----------------------------------------------------------------------
+# scan_shift_cut.sed  First scan input of the netlist tied low
+# ----------------------------------------------------------------------
+
 0,/\.SI([^)]*)/s//.SI(1'b0)/
