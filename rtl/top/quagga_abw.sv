@@ -378,6 +378,7 @@ module quagga_abw (
     quagga_compute u_compute (
         .clk                  (clk),
         .rst                  (rst),
+        .port_reset           (~rst_n),
         .scan_en              (scan_en),
         .row_valid            (row_valid),
         .row_first            (row_first),

@@ -5,6 +5,7 @@
 module quagga_compute (
     input  logic         clk,
     input  logic         rst,
+    input  logic         port_reset,
     input  logic         scan_en,
 
     input  logic         row_valid,
@@ -158,6 +159,7 @@ module quagga_compute (
     quagga_compute_checks u_checks (
         .clk                  (clk),
         .rst                  (rst),
+        .port_reset           (port_reset),
         .stall                (stall),
         .cmd_valid            (cmd_valid),
         .cmd_phase_b          (cmd_phase_b),

@@ -7,6 +7,7 @@
 module quagga_compute_checks (
     input  logic       clk,
     input  logic       rst,
+    input  logic       port_reset,
     input  logic       stall,
     input  logic       cmd_valid,
     input  logic       cmd_phase_b,
@@ -150,50 +151,71 @@ module quagga_compute_checks (
     end
 
     // ------------------------------------------------------------------
+    // Arming
+    // ------------------------------------------------------------------
+
+    // From a random start state the reset pipeline can read low before the
+    // port's reset has reached it, so the checks wait for the pipelined
+    // reset to follow a reset seen at the port.
+    logic armed;
+
+    always_ff @(posedge clk) begin
+        if (port_reset) begin
+            armed <= 1'b0;
+        end else if (rst) begin
+            armed <= 1'b1;
+        end
+    end
+
+    logic checks_off;
+
+    assign checks_off = (rst !== 1'b0) || (port_reset !== 1'b0) || (armed !== 1'b1);
+
+    // ------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------
 
-    a_scoreboard_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_scoreboard_room: assert property (@(posedge clk) disable iff (checks_off)
         issue_a |-> !slot_taken)
         else $error("more triples in flight than the scoreboard holds");
 
-    a_phase_b_edge: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_phase_b_edge: assert property (@(posedge clk) disable iff (checks_off)
         fresh |-> ((cmd_valid && cmd_phase_b) == due_phase_b))
         else $error("phase B command not 26 edges after its phase A command");
 
-    a_phase_b_row: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_phase_b_row: assert property (@(posedge clk) disable iff (checks_off)
         (fresh && due_phase_b) |-> ((cmd_addr == due_phase_b_address) && (cmd_bank == due_phase_b_bank)))
         else $error("phase B command names another row or bank than its phase A command");
 
-    a_partial_s: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_partial_s: assert property (@(posedge clk) disable iff (checks_off)
         due_partial_s |-> (part_valid == 8'hff))
         else $error("tile s partials missing at edge 4t + 4");
 
-    a_partial_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_partial_idle: assert property (@(posedge clk) disable iff (checks_off)
         (!due_partial_s && !due_partial_dp) |-> (part_valid == 8'h00))
         else $error("tile partial outside the slot of a triple");
 
-    a_broadcast_edge: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_broadcast_edge: assert property (@(posedge clk) disable iff (checks_off)
         fresh |-> (bc_valid == due_broadcast))
         else $error("broadcast not 28 edges after the phase A command");
 
-    a_release_edge: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_release_edge: assert property (@(posedge clk) disable iff (checks_off)
         kv_bank_release == (fresh && due_release))
         else $error("K/V bank release not at the last do v product");
 
-    a_release_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_release_bank: assert property (@(posedge clk) disable iff (checks_off)
         kv_bank_release |-> (kv_bank_release_bank == due_release_bank))
         else $error("K/V bank release names the wrong bank");
 
-    a_dk_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_dk_latency: assert property (@(posedge clk) disable iff (checks_off)
         acc_done == (fresh && due_dk_update))
         else $error("accumulator done not 31 edges after the last phase A read");
 
-    a_dk_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_dk_bank: assert property (@(posedge clk) disable iff (checks_off)
         acc_done |-> (acc_done_bank == due_dk_update_bank))
         else $error("accumulator done names the wrong bank");
 
-    a_reads_done_edge: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_reads_done_edge: assert property (@(posedge clk) disable iff (checks_off)
         block_reads_done |-> (fresh && due_last_read))
         else $error("block reads done not at the load of the last phase B operands");
 
