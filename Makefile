@@ -14,6 +14,8 @@ SHELL       := /bin/bash
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 BUILD     ?= build
 PLATFORM   = $(FLOW_HOME)/platforms/asap7
 
@@ -174,10 +176,12 @@ cts-tile: $(TILE_RES)/4_1_cts.odb
 grt-tile: $(TILE_RES)/5_1_grt.odb
 	@cat $(TILE_REP)/5_1_grt_summary.rpt $(TILE_REP)/5_1_grt_timing.rpt
 
+# Routing passes only without router violations.
 route-tile: $(TILE_RES)/5_3_fillcell.odb
 	@cat $(TILE_REP)/5_2_route_summary.rpt
+	@grep -q "^violations   0$$" $(TILE_REP)/5_2_route_summary.rpt || { echo "route: router violations remain"; exit 1; }
 
-final-tile: $(TILE_RES)/6_final.gds $(TILE_REP)/6_final.png
+final-tile: route-tile $(TILE_RES)/6_final.gds $(TILE_REP)/6_final.png
 	@cat $(TILE_REP)/6_final_summary.rpt $(TILE_REP)/6_final_timing.rpt
 	$(MAKE) --no-print-directory check-floorplan-tile CHECK_STAGE=6_final
 
@@ -236,31 +240,29 @@ check-floorplan-tile:
 	CHECK_TARGETS=$(TILE_TCL)/floorplan_targets.tcl \
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# The check must fail on the deliberately bad case, and for its pin side.
+# $(call check_bad_case,NAME,DEF,TARGETS,ITEM) runs the floorplan check
+# on a bad case, which must fail on ITEM.
+define check_bad_case
+	@if CHECK_DEF=$(2) CHECK_LEFS="$(LEFS)" CHECK_CONFIG=$(TILE_CFG) CHECK_TARGETS=$(3) \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(TILE_CHECKS)/$(1).log 2>&1; then \
+	    cat $(TILE_CHECKS)/$(1).log; echo "check-floorplan: $(1) passed"; exit 1; fi
+	@grep "FAIL $(4)" $(TILE_CHECKS)/$(1).log
+	@echo "check-floorplan: $(1) fails as it should"
+endef
+
+# The check must fail on a pin on the north edge and on a net routed
+# above the top layer.
 .PHONY: check-floorplan-bad-case
 check-floorplan-bad-case:
 	@mkdir -p $(TILE_CHECKS)
-	@if CHECK_DEF=tests/cases/tile_pin_north.def CHECK_LEFS="$(LEFS)" CHECK_CONFIG=$(TILE_CFG) \
-	    CHECK_TARGETS=$(TILE_TCL)/floorplan_targets.tcl \
-	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(TILE_CHECKS)/bad_case.log 2>&1; then \
-	    cat $(TILE_CHECKS)/bad_case.log; echo "check-floorplan: the bad case passed"; exit 1; fi
-	@grep "FAIL pins" $(TILE_CHECKS)/bad_case.log
-	@echo "check-floorplan: the bad case fails as it should"
-
-# $(call scan_bad_case,NAME,DEF,TARGETS,ITEM) runs the floorplan check on
-# a bad case, which must fail on ITEM.
-define scan_bad_case
-	@if CHECK_DEF=$(2) CHECK_LEFS="$(LEFS)" CHECK_CONFIG=$(TILE_CFG) CHECK_TARGETS=$(3) \
-	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(TILE_CHECKS)/$(1).log 2>&1; then \
-	    cat $(TILE_CHECKS)/$(1).log; echo "check-scan: $(1) passed"; exit 1; fi
-	@grep "FAIL $(4)" $(TILE_CHECKS)/$(1).log
-	@echo "check-scan: $(1) fails as it should"
-endef
+	$(call check_bad_case,pin_north,tests/cases/tile_pin_north.def,$(TILE_TCL)/floorplan_targets.tcl,pins side)
+	$(call check_bad_case,wire_m7,tests/cases/tile_wire_m7.def,$(TILE_TCL)/floorplan_targets.tcl,routing layers)
 
 # The scan check must fail on the placed DEF with its first scan input
 # taken off the net that feeds it, on the same DEF with the first clock
-# pin taken off its clock, and on targets that take every flop for a
-# synchronizer's first stage.
+# pin taken off its clock, on targets that take every flop for a
+# synchronizer's first stage, and on targets that allow scan_en fewer
+# loads a net than the tree has.
 .PHONY: check-scan-bad-case
 check-scan-bad-case: $(TILE_RES)/3_3_place_gp.odb
 	@mkdir -p $(TILE_CHECKS)
@@ -269,9 +271,10 @@ check-scan-bad-case: $(TILE_RES)/3_3_place_gp.odb
 	@for cut in scan_cut clock_cut; do \
 	    if cmp -s $(TILE_RES)/3_3_place_gp.def $(TILE_CHECKS)/$$cut.def; then \
 	        echo "check-scan: nothing found to cut for $$cut"; exit 1; fi; done
-	$(call scan_bad_case,scan_cut,$(TILE_CHECKS)/scan_cut.def,$(TILE_TCL)/floorplan_targets.tcl,scan chains)
-	$(call scan_bad_case,clock_cut,$(TILE_CHECKS)/clock_cut.def,$(TILE_TCL)/floorplan_targets.tcl,scan clocks)
-	$(call scan_bad_case,sync_end,$(TILE_RES)/3_3_place_gp.def,tests/cases/scan_sync_end_targets.tcl,scan chain ends)
+	$(call check_bad_case,scan_cut,$(TILE_CHECKS)/scan_cut.def,$(TILE_TCL)/floorplan_targets.tcl,scan chains)
+	$(call check_bad_case,clock_cut,$(TILE_CHECKS)/clock_cut.def,$(TILE_TCL)/floorplan_targets.tcl,scan clocks)
+	$(call check_bad_case,sync_end,$(TILE_RES)/3_3_place_gp.def,tests/cases/scan_sync_end_targets.tcl,scan chain ends)
+	$(call check_bad_case,enable_fanout,$(TILE_RES)/3_3_place_gp.def,tests/cases/scan_enable_fanout_targets.tcl,scan enable tree)
 
 # Scan shift through every chain of the routed netlist, and the same
 # netlist with a chain cut, which must fail
@@ -399,11 +402,12 @@ $(eval $(call stage,TOP,3_1_place_gp_skip_io,$(TOP_RES)/2_4_floorplan_pdn.odb,\
 $(eval $(call stage,TOP,3_2_place_iop,$(TOP_RES)/3_1_place_gp_skip_io.odb,,\
     do-3_2_place_iop))
 $(eval $(call stage,TOP,3_3_place_gp,$(TOP_RES)/3_2_place_iop.odb,\
-    $(TOP_TCL)/global_place_done.tcl $(TILE_TCL)/scan_enable.tcl $(REPORT_HOOKS),do-3_3_place_gp))
+    $(TOP_TCL)/global_place_done.tcl $(TILE_TCL)/scan_enable.tcl $(TOP_TCL)/tile_net_layers.tcl \
+    $(REPORT_HOOKS),do-3_3_place_gp))
 $(eval $(call stage,TOP,3_4_place_resized,$(TOP_RES)/3_3_place_gp.odb,,\
     do-3_4_place_resized))
 $(eval $(call stage,TOP,3_5_place_dp,$(TOP_RES)/3_4_place_resized.odb,\
-    $(TOP_TCL)/detail_place_done.tcl $(REPORT_HOOKS),\
+    $(TOP_TCL)/detail_place_done.tcl $(TOP_TCL)/tile_net_layers.tcl $(REPORT_HOOKS),\
     do-3_5_place_dp do-3_place do-3_place.sdc))
 
 $(TOP_REP)/%.png: $(TOP_RES)/%.odb $(TILE_TCL)/image.tcl
@@ -429,13 +433,14 @@ place-top: $(TOP_RES)/3_5_place_dp.odb $(TOP_REP)/3_5_place_dp.png
 TOP_TIMING_HOOKS = $(REPORT_HOOKS) $(TILE_TCL)/timing_report.tcl
 
 $(eval $(call stage,TOP,4_1_cts,$(TOP_RES)/3_5_place_dp.odb,\
-    $(TOP_TCL)/clock_tree_setup.tcl $(TOP_TCL)/clock_tree_done.tcl $(TOP_TCL)/floorplan_targets.tcl \
-    $(TOP_TIMING_HOOKS),do-4_1_cts do-4_cts))
+    $(TOP_TCL)/clock_tree_setup.tcl $(TOP_TCL)/clock_tree_done.tcl $(TOP_TCL)/clock_balance.tcl \
+    $(TOP_TCL)/floorplan_targets.tcl $(TOP_TIMING_HOOKS),do-4_1_cts do-4_cts))
 $(eval $(call stage,TOP,5_1_grt,$(TOP_RES)/4_1_cts.odb,\
-    $(TOP_TCL)/global_route_done.tcl $(TOP_TIMING_HOOKS),do-5_1_grt))
+    $(TOP_TCL)/global_route_done.tcl $(TOP_TCL)/tile_net_layers.tcl $(TOP_TCL)/clock_balance.tcl \
+    $(TOP_TIMING_HOOKS),do-5_1_grt))
 $(eval $(call stage,TOP,5_2_route,$(TOP_RES)/5_1_grt.odb,,\
     do-5_2_route))
-$(eval $(call stage,TOP,5_3_fillcell,$(TOP_RES)/5_2_route.odb,,\
+$(eval $(call stage,TOP,5_3_fillcell,$(TOP_RES)/5_2_route.odb,$(TOP_TCL)/route_repair.tcl,\
     do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call stage,TOP,6_1_fill,$(TOP_RES)/5_3_fillcell.odb,\
     $(TOP_TCL)/final_report_setup.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
@@ -483,7 +488,7 @@ signoff-slack-top: $(TOP_RES)/6_final.gds
 	    -D build=$(BUILD) -D tile_views=$(TOP_TILE_VIEWS) -j $(LAYOUT_THREADS)
 
 # The top's check must fail on a floorplan with its key/value pins on the
-# north edge.
+# north edge and a signal routed on M8.
 .PHONY: check-floorplan-top-bad-case
 check-floorplan-top-bad-case:
 	@mkdir -p $(TOP)
@@ -492,6 +497,7 @@ check-floorplan-top-bad-case:
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(TOP)/bad_case.log 2>&1; then \
 	    cat $(TOP)/bad_case.log; echo "check-floorplan-top: the bad case passed"; exit 1; fi
 	@grep "FAIL pins side" $(TOP)/bad_case.log
+	@grep "FAIL routing layers" $(TOP)/bad_case.log
 	@echo "check-floorplan-top: the bad case fails as it should"
 
 # ----------------------------------------------------------------------
@@ -536,6 +542,61 @@ flat-timing-bad-case: $(FLAT_INPUTS)
 	@echo "flat timing: the bad case fails as it should"
 
 # ----------------------------------------------------------------------
+# Hand-off and sign-off
+# ----------------------------------------------------------------------
+
+# The hand-off views of both levels: GDS, netlist, SPEF, SDC and DEF of
+# the top, and the tile's views with its LEF and Liberty.
+TOP_HANDOFF_DIR = $(TOP)/handoff
+TOP_HANDOFF     = $(foreach kind,gds v spef sdc def,$(TOP_HANDOFF_DIR)/quagga_abw.$(kind))
+
+$(TOP_HANDOFF) &: $(TOP_RES)/6_final.gds
+	@mkdir -p $(TOP_HANDOFF_DIR)
+	$(foreach kind,gds v spef sdc def,cp $(TOP_RES)/6_final.$(kind) $(TOP_HANDOFF_DIR)/quagga_abw.$(kind);)
+
+.PHONY: all handoff-top signoff
+all: handoff-tile handoff-top
+
+handoff-top: $(TOP_HANDOFF)
+
+# Scan shift through the 64 chains of the routed top with its eight
+# tiles, and the bad cases, which must fail. SCAN_TOP_NET can name
+# another routed netlist of the top.
+SCAN_TOP_NET ?= $(TOP_RES)/6_final.v
+
+.PHONY: scan-shift-top
+scan-shift-top: $(SCAN_TOP_NET) $(TILE_VIEWS)/quagga_tile.v
+	SCAN_TOP_NETLIST=$(SCAN_TOP_NET) SCAN_TILE_NETLIST=$(TILE_VIEWS)/quagga_tile.v scripts/scan_shift.sh top all
+
+# Both levels from their sources to GDS, the whole sign-off of each, one
+# after the other, and the project's own checks. Every step runs, and the
+# last line counts them.
+SIGNOFF_STEPS = signoff-tile signoff-top flat-timing flat-timing-bad-case \
+                scan-shift-tile scan-shift-top check-floorplan-top ci-reset bench-cases
+
+# Directed bench runs against faulty copies of the RTL
+.PHONY: bench-cases
+bench-cases:
+	scripts/bench_cases.sh
+
+.PHONY: signoff-tile signoff-top
+signoff-tile: handoff-tile
+	signoff run signoff/quagga_tile.toml --out $(BUILD)/signoff/quagga_tile
+
+signoff-top: handoff-top
+	signoff run signoff/quagga_abw.toml --out $(BUILD)/signoff/quagga_abw
+
+signoff: all
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed$${failures:+ (failed:$$failures)}"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
@@ -543,7 +604,8 @@ flat-timing-bad-case: $(FLAT_INPUTS)
 CI_OUT          = $(BUILD)/ci
 MUTANT_THREADS ?= 8
 
-.PHONY: ci ci-bench-tile ci-bench-top ci-mutants-tile ci-mutants-top ci-early-tile ci-early-top ci-reset
+.PHONY: ci ci-bench-tile ci-bench-top ci-mutants-tile ci-mutants-top ci-coverage-tile ci-coverage-top \
+        ci-early-tile ci-early-top ci-reset
 ci-bench-tile:
 	signoff run signoff/quagga_tile.toml --only lock,design,bench --out $(CI_OUT)/tile_bench
 
@@ -555,6 +617,12 @@ ci-mutants-tile:
 
 ci-mutants-top:
 	signoff run signoff/quagga_abw.toml --only mutants -j $(MUTANT_THREADS) --out $(CI_OUT)/top_mutants
+
+ci-coverage-tile:
+	signoff run signoff/quagga_tile.toml --only coverage --out $(CI_OUT)/tile_coverage
+
+ci-coverage-top:
+	signoff run signoff/quagga_abw.toml --only coverage --out $(CI_OUT)/top_coverage
 
 ci-early-tile: $(TILE_RES)/3_3_place_gp.odb
 	signoff run signoff/quagga_tile.toml --early $(TILE_RES)/3_3_place_gp.def --out $(CI_OUT)/tile_early
@@ -568,7 +636,7 @@ ci-reset:
 # Every step runs even when one before it fails, and the last line counts
 # them.
 CI_STEPS = ci-bench-tile ci-bench-top ci-mutants-tile ci-mutants-top \
-           ci-flow ci-early-tile ci-early-top ci-reset
+           ci-coverage-tile ci-coverage-top ci-flow ci-early-tile ci-early-top ci-reset
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -21,8 +21,12 @@ something have a record (.rst) of the name given, beside this file.
    R002  quagga_abw   synthesis     -79       -20,365   n/a     n/a       n/a    22,237   3,775         98cc7ee  r001_first_synthesis
    R003  quagga_tile  placement     0         0         n/a     0         n/a    22,950   10,127 core   35f4190  r003_tile_placement
    R004  quagga_abw   placement     -292      -9,032    n/a     n/a       n/a    n/a      131,474 die   35f4190  r004_top_placement
+   R005  quagga_tile  GDS           +26.8     0         +9.4    1 edge    0      20,275   11,253 die    4b68685  r005_tile_layout
+   R006  quagga_tile  sign-off      +36.2     0         +9.1    n/a       0      20,268   11,253 die    4b68685  r006_tile_signoff
    ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ========================
 
+Hold is the worst at FF. From R005 on, slacks are with the built clock
+tree, and R006's are the sign-off command's, with extracted parasitics.
 Synthesis slacks (R001, R002) are by ideal clocks and wires by fan-out
 before any repair, so they only rank paths. The tile's core area in R003
 is the placement area at 58% utilization. R003's overflow is from a global

@@ -149,23 +149,25 @@ result "supply pins" [expr {[dict keys $supply_layers] eq [list $top_supply_laye
 # ----------------------------------------------------------------------
 
 # Signals stay at or below the top routing layer, and the supply mesh
-# alone uses the layers above it.
+# alone uses the layers above it. Routed wires are read from the DEF's
+# NETS section, since the database gives their shapes only by decoding.
 set top_level [[$tech findLayer $top_max_layer] getRoutingLevel]
+set channel [open $::env(CHECK_DEF) r]
+set text [read $channel]
+close $channel
+set start [string first "\nNETS " $text]
+set end   [string first "\nEND NETS" $text]
 set high {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend high [$net getName]; break }
-        }
-    }
-    foreach swire [$net getSWires] {
-        foreach shape [$swire getWires] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend high [$net getName]; break }
+if {$start >= 0 && $end > $start} {
+    foreach entry [split [string range $text $start $end] ";"] {
+        if {![regexp {^\s*-\s+(\S+)} $entry -> net_name]} continue
+        foreach {whole layer_name} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)} $entry] {
+            set layer [$tech findLayer $layer_name]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { lappend high $net_name; break }
         }
     }
 }
+unset text
 set high [lsort -unique $high]
 result "routing layers" [expr {[llength $high] == 0}] \
     "[llength $high] signal nets above $top_max_layer[expr {[llength $high] ? ", such as [lindex $high 0]" : ""}]"

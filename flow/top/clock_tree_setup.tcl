@@ -32,3 +32,5 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 if {![llength $::top_sram_clocks]} { error "clock_tree_setup.tcl: no $top_sram_master" }
+
+source [file join [file dirname [info script]] tile_net_layers.tcl]

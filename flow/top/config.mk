@@ -56,8 +56,13 @@ export IO_CONSTRAINTS       = $(TOP_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL  = $(TOP_DIR)/macro.tcl
 export PDN_TCL              = $(TOP_DIR)/pdn.tcl
 export MACRO_PLACE_HALO     = 2 2
-export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
+
+# Rows stop 5.4 um beside a block, which leaves the 10.8 um channels
+# between tile columns and the side margins without rows. Buffers that
+# repair put there had to leave them at their ends, and 1,150 such nets
+# overflowed the central channel. Those wires now run on M7 over the tiles.
+export MACRO_ROWS_HALO_X    = 5.4
 
 # Signals route on M2 to M7; M8 and M9 carry only power.
 export MIN_ROUTING_LAYER    = M2
@@ -69,10 +74,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 # ----------------------------------------------------------------------
 
 export PLACE_DENSITY_LB_ADDON = 0.20
-export PLACE_PINS_ARGS        = -min_distance 3 -min_distance_in_tracks -corner_avoidance 2
 
-# The side pins of the streams need both horizontal layers to fit beside
-# the band.
+# The side pins of the streams need both horizontal layers, and pins two
+# tracks apart, to fit beside the band.
+export PLACE_PINS_ARGS        = -min_distance 2 -min_distance_in_tracks -corner_avoidance 2
 export IO_PLACER_H            = M4 M6
 
 # The top's own chains are stitched by location after the first
@@ -101,7 +106,13 @@ export HOLD_SLACK_MARGIN      = 10
 # Routing and final report
 # ----------------------------------------------------------------------
 
+# The flow's own repair at global routing buffers every net over the
+# tiles, so it is left out and the hook after global routing repairs
+# timing alone. The routed design is repaired again before the fillers.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/tile_net_layers.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_DIR)/global_route_done.tcl
+export PRE_FILLCELL_TCL       = $(TOP_DIR)/route_repair.tcl
 export PRE_FINAL_REPORT_TCL   = $(TOP_DIR)/final_report_setup.tcl
 
 # The kit has no layout of the fakeram SRAMs, and the tile's layout is

@@ -5,6 +5,7 @@
 # Setup repair with ideal clocks. The detailed placement step does not
 # bar the flow's cells by itself.
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] tile_net_layers.tcl]
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement

@@ -30,10 +30,12 @@ set top_sram_halo       2.0
 # Placement regions along the band, each as wide as its cells need at
 # its density: name, side, members, exceptions, density. The centre holds
 # the reduction but its partial registers, the softmax, broadcast and
-# scheduler, and the write-bus and stall registers, which reach all tiles.
+# scheduler, the write-bus and stall registers and the gradient egress,
+# which reach all tiles. At the east edge the egress was 470 um from tile
+# 4, and the drain words missed by 330 ps.
 set top_regions {
     ingress west   {^u_(ql_ingress|kv_ingress|block_state)\.} {}   0.50
-    centre  centre {^(u_compute\.u_(reduce|softmax|broadcast|scheduler)\.|u_write_bus\.|u_compute\.u_sg_egress\.stall\$)}
+    centre  centre {^(u_compute\.u_(reduce|softmax|broadcast|scheduler)\.|u_write_bus\.|u_gr_egress\.|u_compute\.u_sg_egress\.stall\$)}
                    {^u_compute\.u_reduce\.(partial|u_partial_gate)}  0.40
 }
 
@@ -46,6 +48,7 @@ set top_clock_port      clk
 set top_clock_window    2.0
 set top_side_layer      M4
 set top_south_layer     M5
+set top_pin_group       256
 
 # Scan chains of the top's own flops, stitched after the first global
 # placement, one clock domain a chain
@@ -65,9 +68,21 @@ set top_clock_estimate_layer M5
 set top_clock_gate_cell       ICGx4_ASAP7_75t_L
 set top_sram_clock_pin        clk
 set top_sram_clock_buffer     BUFx12_ASAP7_75t_L
-set top_sram_clock_level      2
+set top_sram_clock_lead       80.0
+set top_sram_clock_reach      60.0
+set top_tile_clock_buffer     BUFx16f_ASAP7_75t_L
+set top_tile_clock_reach      150.0
+set top_tile_clock_slew       20.0
+set top_clock_late_derate     1.05
+set top_gate_tolerance        15.0
+set top_gate_reach            60.0
+
+# Rough delay of a hung clock pin: wire on M5 to M7, and its own buffer
+set top_clock_wire_ps_per_um  0.25
+set top_clock_buffer_ps       22.0
 
 # Routing and supply
 set top_min_layer       M2
 set top_max_layer       M7
+set top_tile_net_layers M4-M7
 set top_supply_layer    M9

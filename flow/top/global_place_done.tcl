@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# global_place_done.tcl  Scan enable trees, reports and DEF
+# global_place_done.tcl  Scan enable trees, tile net layers, reports
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] floorplan_targets.tcl]
@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] .. tile scan_enable.tcl]
 # Each tile spends about 280 ps of the cycle on its own scan enable tree,
 # so the eight tile pins leave the tree of the top's flops, where they
 # waited behind three levels, and get a branch of their own from a
-# driver at the port. Repair buffers it along the channels.
+# driver at the port, which repair then buffers.
 set block  [ord::get_db_block]
 set port   [$block findBTerm scan_en]
 set branch [odb::dbNet_create $block scan_enable_tiles]
@@ -49,6 +49,8 @@ set core    [$block getCoreArea]
 $driver setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$core yMin]
 $driver setPlacementStatus PLACED
 global_connect
+
+source [file join [file dirname [info script]] tile_net_layers.tcl]
 
 source [file join [file dirname [info script]] .. tile stage_report.tcl]
 stage_report 3_3_place_gp

@@ -1,6 +1,18 @@
 # ----------------------------------------------------------------------
-# global_route_done.tcl  Reports after global routing and its repair
+# global_route_done.tcl  Timing repair and reports after global routing
 # ----------------------------------------------------------------------
+
+# Setup and hold repair on the global routes. The flow's own round also
+# buffers every net over the tiles for sharper edges, which no limit asks
+# for: it added 25,142 buffers and the routes overflowed, so it is skipped
+# (SKIP_INCREMENTAL_REPAIR) and only timing is repaired here.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
 
 source [file join [file dirname [info script]] .. tile stage_report.tcl]
 source [file join [file dirname [info script]] .. tile timing_report.tcl]

@@ -44,11 +44,15 @@ set sram_east   [expr {round($die_width * $top_sram_share / $top_grid_x) * $top_
                            + double([$sram_master getWidth]) / $dbu + $top_sram_halo}]
 set_io_pin_constraint -pin_names [ports_of $top_south_ports] -region bottom:$sram_east-$die_width
 
-# Buses, each together and in bit order
+# Buses together and in bit order, in groups of at most 256 bits, since
+# a group stays on one layer and ql_data would not fit beside the band.
 set buses {}
 foreach bterm [$block getBTerms] {
     if {[regexp {^(.+)\[(\d+)\]$} [$bterm getName] -> bus bit]} { dict lappend buses $bus [list $bit [$bterm getName]] }
 }
 dict for {bus bits} $buses {
-    set_io_pin_constraint -pin_names [lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }] -group -order
+    set names [lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }]
+    for {set first 0} {$first < [llength $names]} {incr first $top_pin_group} {
+        set_io_pin_constraint -pin_names [lrange $names $first [expr {$first + $top_pin_group - 1}]] -group -order
+    }
 }

@@ -26,6 +26,7 @@ NETS 4 ;
     - clk ( PIN clk ) + USE SIGNAL ;
     - gr_valid ( PIN gr_valid ) + USE SIGNAL ;
     - kv_valid ( PIN kv_valid ) + USE SIGNAL ;
-    - psel ( PIN psel ) + USE SIGNAL ;
+    - psel ( PIN psel ) + USE SIGNAL
+      + ROUTED M8 ( 131052 42 ) ( 131052 10000 ) ;
 END NETS
 END DESIGN

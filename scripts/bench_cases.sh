@@ -1,0 +1,99 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# bench_cases.sh  Directed bench runs against faulty RTL copies
+# ----------------------------------------------------------------------
+#
+# Each tests/cases/bench_*.sed names the RTL file it applies to and the
+# bench run that must catch it. The fault goes into a copy of the RTL,
+# assertions are left out so that only the bench's own checks judge, and
+# the named run must end without BENCH PASS.
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+root=$PWD
+build=$root/build/bench_cases
+threads=${BENCH_CASE_THREADS:-4}
+
+fail() {
+    echo "bench cases: $*" >&2
+    exit 1
+}
+
+for command_name in verilator make python3 sed timeout; do
+    command -v "$command_name" > /dev/null || fail "$command_name is not installed"
+done
+
+# RTL and bench files in the order of the design file
+mapfile -t rtl_files < <(python3 -c 'import json; print("\n".join(json.load(open("designs/quagga_abw.json"))["files"]))')
+mapfile -t bench_files < <(python3 -c 'import json; print("\n".join(json.load(open("designs/quagga_abw.json"))["bench"]["files"]))')
+[ ${#rtl_files[@]} -gt 0 ] || fail "no RTL files in designs/quagga_abw.json"
+models=(models/fakeram7_256x256.v models/fakeram_256x64.v "$build/clock_gate_cell.sv")
+
+# Behaviour of the kit's clock-gate cell, which the RTL instantiates: a
+# latch open while the clock is low, and the gated clock after it.
+mkdir -p "$build"
+cat > "$build/clock_gate_cell.sv" <<'CELL'
+module ICGx1_ASAP7_75t_L (
+    output logic GCLK,
+    input  logic CLK,
+    input  logic ENA,
+    input  logic SE
+);
+    logic enable_latched;
+
+    always_latch begin
+        if (!CLK) begin
+            enable_latched = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+endmodule
+CELL
+
+cases=(tests/cases/bench_*.sed)
+[ -f "${cases[0]}" ] || fail "no bench cases in tests/cases"
+
+caught=0
+missed=0
+for case_file in "${cases[@]}"; do
+    name=$(basename "$case_file" .sed)
+    target=$(grep -o "Applied to rtl/[^,]*" "$case_file" | cut -d' ' -f3)
+    run=$(grep -o "test=[a-z_]*" "$case_file" | head -1)
+    [ -n "$target" ] && [ -n "$run" ] || fail "$case_file names no RTL file or run"
+
+    work=$build/$name
+    rm -rf "$work"
+    mkdir -p "$work"
+    cp -r rtl "$work/rtl"
+    sed -i -f "$case_file" "$work/$target"
+    if cmp -s "$target" "$work/$target"; then
+        fail "$name: the fault did not change $target"
+    fi
+
+    sources=()
+    for file in "${rtl_files[@]}"; do
+        sources+=("$work/$file")
+    done
+    verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+        -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --no-assert \
+        --Mdir "$work/obj" --cc --main --exe --prefix Vbench --top-module quagga_abw_tb -o bench \
+        --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+        "${models[@]}" "${sources[@]}" "${bench_files[@]}" > "$work/verilate.log" 2>&1 \
+        || fail "$name: the bench did not build, see $work/verilate.log"
+    make -s -C "$work/obj" -f Vbench.mk -j "$threads" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+        > "$work/compile.log" 2>&1 || fail "$name: the bench did not compile, see $work/compile.log"
+
+    status=0
+    timeout 300 "$work/obj/bench" "+$run" +period_ns=1.111 > "$work/run.log" 2>&1 || status=$?
+    if [ "$status" -eq 0 ] && grep -q "^BENCH PASS" "$work/run.log" && ! grep -q "BENCH FAIL" "$work/run.log"; then
+        echo "$name: $run passed, the fault was not caught"
+        missed=$((missed + 1))
+    else
+        echo "$name: $run caught it: $(grep -m1 -h 'BENCH FAIL\|Error\|%Error' "$work/run.log" || echo "exit $status")"
+        caught=$((caught + 1))
+    fi
+done
+
+echo "bench cases: $caught caught, $missed missed"
+[ "$missed" -eq 0 ]
