@@ -23,6 +23,7 @@ something have a record (.rst) of the name given, beside this file.
    R004  quagga_abw   placement     -292      -9,032    n/a     n/a       n/a    n/a      131,474 die   35f4190  r004_top_placement
    R005  quagga_tile  GDS           +26.8     0         +9.4    1 edge    0      20,275   11,253 die    4b68685  r005_tile_layout
    R006  quagga_tile  sign-off      +36.2     0         +9.1    n/a       0      20,268   11,253 die    4b68685  r006_tile_signoff
+   R007  quagga_tile  sign-off      +36.2     0         +9.1    n/a       0      20,268   11,253 die    2829197  r007_tile_signoff_pass
    ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ========================
 
 Hold is the worst at FF. From R005 on, slacks are with the built clock
