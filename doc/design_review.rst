@@ -46,8 +46,9 @@ their plusargs and are listed in section 2.
                     flops, and FF hold fails
    DR-9   serious   two FP32 trees push the top over its      one tree takes s and then dp                R002
                     cell budget
-   DR-10  serious   a 45 um band leaves no room to route      a band of about 60 um with the 256x64 SRAM  R004, top global route
-                    past the 256x64 SRAM                      flush with the south edge
+   DR-10  serious   a 45 um band leaves no room to route      a band of 75.6 um (60.48 um overflowed in   R004, top global route
+                    past the 256x64 SRAM                      routing) with the 256x64 SRAM flush with
+                                                              the south edge
    DR-11  minor     a 512-bit beat cannot be written in one   a beat holds two whole tile words, one      ``test=workload``
                     cycle over a 256-bit bus without a mask   beat every 2 cycles
    DR-12  minor     the order of operations in dS was open    dS = bf16(P fmul(g, fsub(dp, D)))           ``test=corners``

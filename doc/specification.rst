@@ -602,7 +602,7 @@ edge. Tiles are routed on M1 to M6, the top on M1 to M7, and M8 and M9 carry
 only power.
 
 The outlines below are derived from the first synthesis (run R001 for the
-tile, R004 for the top). The tile's scan growth is the area added when
+tile) and the top's routing runs. The tile's scan growth is the area added when
 every flop is swapped for its scan twin. Both outlines are checked against
 these figures by the floorplan check of the flow.
 
@@ -622,6 +622,11 @@ these figures by the floorplan check of the flow.
 The top's die holds the tile cluster with its channels, side margins for
 the stream ports, the south band and a margin on the north edge. Widths
 are rounded to the placement grid of 0.432 um and heights to 2.16 um.
+The band was first 60.48 um (run R004). Global routing then overflowed
+over the 256x64 SRAM, which only M6 crosses while about 1,000 nets run
+from the west ingress to the centre, so the band was raised to 75.60 um
+for more horizontal tracks, and the stream pins stand beside the band
+only.
 
 .. table:: Top outline
 
@@ -630,12 +635,12 @@ are rounded to the placement grid of 0.432 um and heights to 2.16 um.
    =================================  ========================================
    width                              2 x 6.48 + 4 x 86.832 + 3 x 10.8
                                       = 392.688 um
-   height                             60.48 + 2 x 129.6 + 10.8 + 4.32
-                                      = 334.800 um
+   height                             75.60 + 2 x 129.6 + 10.8 + 4.32
+                                      = 349.920 um
    channels between tiles             10.8 um
-   south band                         60.48 um
-   die area                           131,474 um2
-   aspect                             1.17
+   south band                         75.60 um
+   die area                           137,409 um2
+   aspect                             1.12
    =================================  ========================================
 
 Static IR drop is shared as 0.8% in the tile and 2.2% at the top, with 4 mW
