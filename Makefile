@@ -445,8 +445,13 @@ $(eval $(call stage,TOP,5_3_fillcell,$(TOP_RES)/5_2_route.odb,$(TOP_TCL)/route_r
 $(eval $(call stage,TOP,6_1_fill,$(TOP_RES)/5_3_fillcell.odb,\
     $(TOP_TCL)/final_report_setup.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
-$(TOP_RES)/6_final.gds: $(TOP_RES)/6_1_fill.odb
-	$(call layout,$(TOP_CFG),$(TOP_WORK),$(TOP_NET),$(TOP_SETTINGS) do-gds)
+# The routed tile's GDS goes into the top's when the tile views hold one;
+# views from before the tile's routing leave the tiles empty.
+TOP_TILE_GDS     = $(wildcard $(TOP_TILE_VIEWS)/quagga_tile.gds)
+TOP_GDS_SETTINGS = $(if $(TOP_TILE_GDS),ADDITIONAL_GDS=$(abspath $(TOP_TILE_GDS)) GDS_ALLOW_EMPTY='fakeram.*')
+
+$(TOP_RES)/6_final.gds: $(TOP_RES)/6_1_fill.odb $(TOP_TILE_GDS)
+	$(call layout,$(TOP_CFG),$(TOP_WORK),$(TOP_NET),$(TOP_SETTINGS) $(TOP_GDS_SETTINGS) do-gds)
 	@test -s $@
 
 .PHONY: cts-top route-top gds-top
@@ -528,6 +533,8 @@ define flat_timing
 	    FLAT_SDC=$(2) FLAT_REPORT=$(abspath $(3)))
 endef
 
+# A failing report is kept for its reader.
+.PRECIOUS: $(FLAT)/flat_%.rpt
 $(FLAT)/flat_%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl $(TOP_SDC)
 	$(call flat_timing,$*,$(TOP_SDC),$@)
 

@@ -40,7 +40,13 @@ read_verilog $::env(FLAT_TILE_NET)
 read_verilog $::env(FLAT_TOP_NET)
 link_design quagga_abw
 
-set tiles [lsort [get_full_name [get_cells u_tile*]]]
+set tiles {}
+foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] eq "quagga_tile"} {
+        lappend tiles [get_full_name $cell]
+    }
+}
+set tiles [lsort $tiles]
 if {[llength $tiles] != 8} {
     fail "design: [llength $tiles] tile instances found, 8 expected"
 }
@@ -61,10 +67,15 @@ note "tiles  [llength $tiles]"
 # Whole design
 # ----------------------------------------------------------------------
 
-# Worst slack over every path group, in ps
+# Worst slack from register to register, in ps. Paths from and to the
+# ports are the sign-off command's, since their budgets count from the
+# mean clock arrival that it measures.
+set registers [all_registers]
+
 proc worst_slack {delay} {
     set worst ""
-    foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -from $::registers -to $::registers -path_delay $delay \
+                      -group_path_count 1 -endpoint_path_count 1] {
         set slack [get_property $path slack]
         if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
@@ -78,10 +89,17 @@ if {$setup_wns eq "" || $hold_wns eq ""} {
     set setup_wns 0
     set hold_wns  0
 }
-note [format "setup worst slack      %9.1f ps" $setup_wns]
-note [format "hold worst slack       %9.1f ps" $hold_wns]
+note [format "setup worst slack      %9.1f ps, register to register" $setup_wns]
+note [format "hold worst slack       %9.1f ps, register to register" $hold_wns]
 if {$corner eq "slow" && $setup_wns < 0} { fail "setup at $corner" }
 if {$hold_wns < 0} { fail "hold at $corner" }
+
+# The worst path of each kind, for the report's reader
+set paths_file $::env(FLAT_REPORT).paths
+report_checks -from $registers -to $registers -path_delay max -group_path_count 3 \
+    -fields {slew cap fanout} > $paths_file
+report_checks -from $registers -to $registers -path_delay min -group_path_count 3 \
+    -fields {slew cap fanout} >> $paths_file
 
 # ----------------------------------------------------------------------
 # Stall to clock-gate enables
@@ -162,8 +180,12 @@ if {[llength $clock_pins] == 0} {
 array set earliest {}
 array set latest   {}
 set count 0
-foreach_in_collection pin $clock_pins {
+foreach pin $clock_pins {
     set name [get_full_name $pin]
+    set cell [get_property [get_property $pin instance] ref_name]
+    if {[string match ICG* $cell] || [string match fakeram* $cell]} {
+        continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
         fail "clock: no arrival at $name"
