@@ -581,6 +581,12 @@ scan-shift-top: $(SCAN_TOP_NET) $(TILE_VIEWS)/quagga_tile.v
 SIGNOFF_STEPS = signoff-tile signoff-top flat-timing flat-timing-bad-case \
                 scan-shift-tile scan-shift-top check-floorplan-top ci-reset bench-cases
 
+# Small picture of the routed tile for the README, from the flow's own
+.PHONY: readme-picture
+readme-picture: $(TILE_REP)/6_final.png
+	@mkdir -p doc/images
+	convert $< -resize 360x doc/images/quagga_tile_layout.png
+
 # Directed bench runs against faulty copies of the RTL
 .PHONY: bench-cases
 bench-cases:
