@@ -89,7 +89,7 @@ TILE_TCL  = flow/tile
 # variables give the level's folders, settings, netlist and constraints.
 define stage
 $$($(1)_HASH)/$(2): $(3) FORCE
-	$$(call stamp,$$@,$(3) $(4) $$($(1)_CFG) $$($(1)_SDC),$(2))
+	$$(call stamp,$$@,$(3) $(4) $$($(1)_CFG) $$($(1)_SDC) $$($(1)_STAGE_VIEWS),$(2))
 
 $$($(1)_RES)/$(2).odb: $$($(1)_HASH)/$(2)
 	$$(call layout,$$($(1)_CFG),$$($(1)_WORK),$$($(1)_NET),$$($(1)_SETTINGS) $(5))
@@ -385,6 +385,10 @@ TOP_TCL      = flow/top
 TILE_VIEW_FILES = $(TOP_TILE_VIEWS)/quagga_tile.lef $(TOP_TILE_VIEWS)/quagga_tile_slow.lib \
                   $(TOP_TILE_VIEWS)/quagga_tile_typ.lib $(TOP_TILE_VIEWS)/quagga_tile_fast.lib
 
+# Every stage of the top reads the tile's views, so their content is in
+# each stage's hash.
+TOP_STAGE_VIEWS = $(TILE_VIEW_FILES)
+
 $(eval $(call stage,TOP,1_synth,$(TOP_NET),$(TILE_VIEW_FILES),\
     do-yosys do-1_synth))
 $(eval $(call stage,TOP,2_1_floorplan,$(TOP_RES)/1_synth.odb,\
@@ -549,6 +553,66 @@ flat-timing-bad-case: $(FLAT_INPUTS)
 	@echo "flat timing: the bad case fails as it should"
 
 # ----------------------------------------------------------------------
+# Top: ECO
+# ----------------------------------------------------------------------
+
+# Resizing and net-name ECO on the routed top. ECO_IN names the folder of
+# another routed top (6_final.odb and .sdc) and ECO_TILE_VIEWS the tile
+# views it was laid out with. The ECO's folder mirrors the build folder,
+# so that its sign-off takes -D build=$(ECO).
+ECO            ?= $(BUILD)/eco
+ECO_THREADS    ?= 6
+ECO_IN         ?= $(TOP_RES)
+ECO_TILE_VIEWS ?= $(TOP_TILE_VIEWS)
+ECO_TOP         = $(ECO)/quagga_abw
+ECO_WORK        = $(ECO_TOP)/layout
+ECO_RES         = $(ECO_WORK)/results/asap7/quagga_abw/base
+ECO_REP         = $(ECO_WORK)/reports/asap7/quagga_abw/base
+ECO_HASH        = $(ECO_TOP)/hash
+ECO_SETTINGS    = TILE_VIEWS_DIR=$(ECO_TILE_VIEWS)
+ECO_TILE_GDS    = $(wildcard $(ECO_TILE_VIEWS)/quagga_tile.gds)
+ECO_GDS_SETTINGS = $(if $(ECO_TILE_GDS),ADDITIONAL_GDS=$(abspath $(ECO_TILE_GDS)) GDS_ALLOW_EMPTY='fakeram.*')
+
+$(ECO_HASH)/6_1_fill: FORCE
+	$(call stamp,$@,$(ECO_IN)/6_final.odb $(ECO_IN)/6_final.sdc $(TOP_TCL)/eco.tcl $(TOP_TCL)/eco_procs.tcl \
+	    $(TOP_CFG),$(ECO_IN) $(ECO_TILE_VIEWS))
+
+$(ECO_RES)/6_1_fill.odb: $(ECO_HASH)/6_1_fill
+	rm -f $@
+	$(call layout_script,$(TOP_CFG),$(ECO_WORK),$(TOP_TCL)/eco.tcl,eco.log,$(ECO_SETTINGS) \
+	    ECO_INPUT_ODB=$(abspath $(ECO_IN)/6_final.odb) ECO_INPUT_SDC=$(abspath $(ECO_IN)/6_final.sdc))
+	@test -s $@ || { echo "eco: no database written, see $(ECO_WORK)/logs"; exit 1; }
+
+$(ECO_RES)/6_final.odb: $(ECO_RES)/6_1_fill.odb
+	$(call layout,$(TOP_CFG),$(ECO_WORK),$(TOP_NET),$(ECO_SETTINGS) do-6_report)
+	@test -s $@ && test -s $(ECO_RES)/6_final.spef
+
+$(ECO_RES)/6_final.gds: $(ECO_RES)/6_final.odb $(ECO_TILE_GDS)
+	$(call layout,$(TOP_CFG),$(ECO_WORK),$(TOP_NET),$(ECO_SETTINGS) $(ECO_GDS_SETTINGS) do-gds)
+	@test -s $@
+
+# Sign-off reads the synthesized netlist beside the layout. It is copied
+# as it stands, since an ECO never synthesizes the top again.
+ECO_SYNTH ?= $(TOP_SYN_NET)
+
+$(ECO_TOP)/synth/quagga_abw.v:
+	@mkdir -p $(dir $@)
+	cp $(ECO_SYNTH) $@
+
+.PHONY: eco-top signoff-slack-eco
+eco-top signoff-slack-eco: LAYOUT_THREADS = $(ECO_THREADS)
+
+eco-top: $(ECO_RES)/6_final.gds $(ECO_TOP)/synth/quagga_abw.v
+	@cat $(ECO_REP)/eco_figures.rpt
+
+# Slack and electrical checks of the ECO, against its start for [frozen]
+ECO_SLACK_OUT ?= $(ECO)/so_slack
+
+signoff-slack-eco: eco-top
+	signoff run signoff/quagga_abw_eco.toml --only slack,electrical,frozen --out $(ECO_SLACK_OUT) \
+	    -D build=$(ECO) -D tile_views=$(ECO_TILE_VIEWS) -D start=$(ECO_IN)/6_final.def -j $(LAYOUT_THREADS)
+
+# ----------------------------------------------------------------------
 # Hand-off and sign-off
 # ----------------------------------------------------------------------
 
@@ -581,11 +645,12 @@ scan-shift-top: $(SCAN_TOP_NET) $(TILE_VIEWS)/quagga_tile.v
 SIGNOFF_STEPS = signoff-tile signoff-top flat-timing flat-timing-bad-case \
                 scan-shift-tile scan-shift-top check-floorplan-top ci-reset bench-cases
 
-# Small picture of the routed tile for the README, from the flow's own
+# Small pictures for the README and the run records, from the flow's own
 .PHONY: readme-picture
-readme-picture: $(TILE_REP)/6_final.png
+readme-picture: $(TILE_REP)/6_final.png $(TOP_REP)/3_5_place_dp.png
 	@mkdir -p doc/images
-	convert $< -resize 360x doc/images/quagga_tile_layout.png
+	convert $(TILE_REP)/6_final.png -resize 360x doc/images/quagga_tile_layout.png
+	convert $(TOP_REP)/3_5_place_dp.png -resize 480x doc/images/quagga_abw_placed.png
 
 # Directed bench runs against faulty copies of the RTL
 .PHONY: bench-cases

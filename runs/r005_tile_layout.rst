@@ -24,6 +24,12 @@ with hold repaired to a margin of 10 ps.
    final         53,311     +26.8 ps  +26.6 ps  +9.4 ps   n/a      4.5%
    ============  =========  ========  ========  ========  =======  =====
 
+.. figure:: ../doc/images/quagga_tile_layout.png
+   :width: 360
+
+   The routed tile (R005): the SRAM in the north-west corner with its pins
+   facing east, and the signal pins on the south edge.
+
 The tree has 7 levels of BUFx12 to BUFx24 and 121 buffers, with an
 insertion of 196 to 213 ps and 16.7 ps of skew from the tree builder. The
 SRAM clock pin hangs on the register tree by its own BUFx12. Repair after
