@@ -344,9 +344,10 @@ synth-top: $(TOP_SYN_NET)
 # ----------------------------------------------------------------------
 
 # The top's tree balances its registers to the tile's flops, which needs
-# the tile's insertion delay in its view. Until views of the routed tile
-# stand, these serve the top from its clock tree on
-# (make cts-top TOP_TILE_VIEWS=$(BUILD)/quagga_abw/tile_views).
+# the tile's insertion delay in its view. The top is laid out on these
+# views of the tile after its clock tree: on the views of the routed
+# tile its tree placed the tiles' flops up to 80 ps later and its routing
+# did not close (run R009). Sign-off reads the routed tile's views.
 TOP_OWN_TILE_VIEWS = $(BUILD)/quagga_abw/tile_views
 TILE_CTS_VIEW_INPUTS = $(TILE_RES)/4_1_cts.odb flow/top/tile_views.tcl $(TILE_SDC)
 
@@ -373,7 +374,7 @@ views-tile-cts: $(TOP_OWN_TILE_VIEWS)/quagga_tile.lef \
 # The tile's views are taken from TOP_TILE_VIEWS, which can name a
 # frozen copy so that a change to the tile's own scripts does not lay out
 # the top again (make place-top TOP_TILE_VIEWS=DIR).
-TOP_TILE_VIEWS ?= $(TILE_VIEWS)
+TOP_TILE_VIEWS ?= $(TOP_OWN_TILE_VIEWS)
 
 TOP_CFG      = flow/top/config.mk
 TOP_SETTINGS = TILE_VIEWS_DIR=$(TOP_TILE_VIEWS)
@@ -449,10 +450,10 @@ $(eval $(call stage,TOP,5_3_fillcell,$(TOP_RES)/5_2_route.odb,$(TOP_TCL)/route_r
 $(eval $(call stage,TOP,6_1_fill,$(TOP_RES)/5_3_fillcell.odb,\
     $(TOP_TCL)/final_report_setup.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
-# The routed tile's GDS goes into the top's when the tile views hold one;
-# views from before the tile's routing leave the tiles empty.
-TOP_TILE_GDS     = $(wildcard $(TOP_TILE_VIEWS)/quagga_tile.gds)
-TOP_GDS_SETTINGS = $(if $(TOP_TILE_GDS),ADDITIONAL_GDS=$(abspath $(TOP_TILE_GDS)) GDS_ALLOW_EMPTY='fakeram.*')
+# The routed tile's GDS goes into the top's, whichever views the top was
+# laid out on.
+TOP_TILE_GDS     = $(TILE_VIEWS)/quagga_tile.gds
+TOP_GDS_SETTINGS = ADDITIONAL_GDS=$(abspath $(TOP_TILE_GDS)) GDS_ALLOW_EMPTY='fakeram.*'
 
 $(TOP_RES)/6_final.gds: $(TOP_RES)/6_1_fill.odb $(TOP_TILE_GDS)
 	$(call layout,$(TOP_CFG),$(TOP_WORK),$(TOP_NET),$(TOP_SETTINGS) $(TOP_GDS_SETTINGS) do-gds)

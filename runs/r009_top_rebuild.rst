@@ -55,10 +55,9 @@ extraction refused:
                    does not close the route.
    [ERROR RCX-0577] 394 faults of the layout; no parasitics are kept.
 
-The cause lies in the clock tree on these views, which placed the tiles'
-flops up to 80 ps later than the top's balance assumed, and so left the
-write bus and broadcast to tile row 1 short by some 200 ps after
-extraction. The rebuild that followed takes the views of the tile after
+The likely cause is the clock tree on these views, which placed the
+tiles' flops up to 80 ps later than on the views of R008; the setup miss
+after extraction was not traced path by path. The rebuild that followed takes the views of the tile after
 its clock tree, as R008 did. The stage hashes of the top did not cover
 the tile's views, so a change of views left the placed stages standing;
 every top stage now hashes the views it reads.
