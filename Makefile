@@ -544,11 +544,15 @@ $(FLAT)/flat_%.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl $(TOP_SDC)
 	$(call flat_timing,$*,$(TOP_SDC),$@)
 
 # The script must fail on a clock far faster than the design can meet.
+.PRECIOUS: $(FLAT)/bad_case.rpt
+$(FLAT)/bad_case.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl tests/cases/flat_timing_fast_clock.sdc FORCE
+	$(call flat_timing,slow,tests/cases/flat_timing_fast_clock.sdc,$@)
+
 .PHONY: flat-timing flat-timing-bad-case
 flat-timing: $(FLAT)/flat_slow.rpt $(FLAT)/flat_fast.rpt
 
-flat-timing-bad-case: $(FLAT_INPUTS)
-	@if $(call flat_timing,slow,tests/cases/flat_timing_fast_clock.sdc,$(FLAT)/bad_case.rpt); then \
+flat-timing-bad-case:
+	@if $(MAKE) --no-print-directory $(FLAT)/bad_case.rpt > /dev/null 2>&1; then \
 	    echo "flat timing: the bad case passed"; exit 1; fi
 	@grep "FLAT TIMING FAIL" $(FLAT)/bad_case.rpt
 	@echo "flat timing: the bad case fails as it should"
