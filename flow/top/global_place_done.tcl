@@ -16,7 +16,7 @@ source [file join [file dirname [info script]] .. tile scan_enable.tcl]
 set block  [ord::get_db_block]
 set port   [$block findBTerm scan_en]
 set branch [odb::dbNet_create $block scan_enable_tiles]
-set driver [odb::dbInst_create $block [[ord::get_db] findMaster $top_scan_tile_driver] scan_enable_tiles]
+set driver [odb::dbInst_create $block [[ord::get_db] findMaster $top_scan_tile_driver] scan_enable_tiles_driver]
 [$driver findITerm A] connect [$port getNet]
 [$driver findITerm Y] connect $branch
 
