@@ -561,22 +561,22 @@ flat-timing-bad-case:
 # Top: ECO
 # ----------------------------------------------------------------------
 
-# Resizing and net-name ECO on the routed top. ECO_IN names the folder of
-# another routed top (6_final.odb and .sdc) and ECO_TILE_VIEWS the tile
-# views it was laid out with. The ECO's folder mirrors the build folder,
-# so that its sign-off takes -D build=$(ECO).
-ECO            ?= $(BUILD)/eco
-ECO_THREADS    ?= 6
-ECO_IN         ?= $(TOP_RES)
-ECO_TILE_VIEWS ?= $(TOP_TILE_VIEWS)
-ECO_TOP         = $(ECO)/quagga_abw
-ECO_WORK        = $(ECO_TOP)/layout
-ECO_RES         = $(ECO_WORK)/results/asap7/quagga_abw/base
-ECO_REP         = $(ECO_WORK)/reports/asap7/quagga_abw/base
-ECO_HASH        = $(ECO_TOP)/hash
-ECO_SETTINGS    = TILE_VIEWS_DIR=$(ECO_TILE_VIEWS)
-ECO_TILE_GDS    = $(wildcard $(ECO_TILE_VIEWS)/quagga_tile.gds)
-ECO_GDS_SETTINGS = $(if $(ECO_TILE_GDS),ADDITIONAL_GDS=$(abspath $(ECO_TILE_GDS)) GDS_ALLOW_EMPTY='fakeram.*')
+# Resizing, buffering and net-name ECO on the routed top. ECO_IN names the
+# folder of another routed top (6_final.odb and .sdc) and ECO_TILE_VIEWS
+# the tile views it was laid out with. The ECO's folder mirrors the build
+# folder, so that its sign-off takes -D build=$(ECO).
+ECO              ?= $(BUILD)/eco
+ECO_THREADS      ?= 6
+ECO_IN           ?= $(TOP_RES)
+ECO_TILE_VIEWS   ?= $(TOP_TILE_VIEWS)
+ECO_TOP           = $(ECO)/quagga_abw
+ECO_WORK          = $(ECO_TOP)/layout
+ECO_RES           = $(ECO_WORK)/results/asap7/quagga_abw/base
+ECO_REP           = $(ECO_WORK)/reports/asap7/quagga_abw/base
+ECO_HASH          = $(ECO_TOP)/hash
+ECO_SETTINGS      = TILE_VIEWS_DIR=$(ECO_TILE_VIEWS)
+ECO_TILE_GDS      = $(wildcard $(ECO_TILE_VIEWS)/quagga_tile.gds)
+ECO_GDS_SETTINGS  = $(if $(ECO_TILE_GDS),ADDITIONAL_GDS=$(abspath $(ECO_TILE_GDS)) GDS_ALLOW_EMPTY='fakeram.*')
 
 $(ECO_HASH)/6_1_fill: FORCE
 	$(call stamp,$@,$(ECO_IN)/6_final.odb $(ECO_IN)/6_final.sdc $(TOP_TCL)/eco.tcl $(TOP_TCL)/eco_procs.tcl \
@@ -610,12 +610,13 @@ eco-top signoff-slack-eco: LAYOUT_THREADS = $(ECO_THREADS)
 eco-top: $(ECO_RES)/6_final.gds $(ECO_TOP)/synth/quagga_abw.v
 	@cat $(ECO_REP)/eco_figures.rpt
 
-# Slack and electrical checks of the ECO, against its start for [frozen]
+# Slack and electrical checks of the ECO, and [frozen] against its start
+# (the input with the renamed nets, which the ECO writes)
 ECO_SLACK_OUT ?= $(ECO)/so_slack
 
 signoff-slack-eco: eco-top
 	signoff run signoff/quagga_abw_eco.toml --only slack,electrical,frozen --out $(ECO_SLACK_OUT) \
-	    -D build=$(ECO) -D tile_views=$(ECO_TILE_VIEWS) -D start=$(ECO_IN)/6_final.def -j $(LAYOUT_THREADS)
+	    -D build=$(ECO) -D tile_views=$(ECO_TILE_VIEWS) -D start=$(ECO_RES)/eco_start.def -j $(LAYOUT_THREADS)
 
 # ----------------------------------------------------------------------
 # Hand-off and sign-off
