@@ -28,7 +28,7 @@ something have a record (.rst) of the name given, beside this file.
    R009  quagga_abw   route         -209.6    -4,720    +6.8    n/a       1,145  22,896   137,409 die   896ed77  r009_top_rebuild
    R010  both         flat timing   -25.5     n/a       +6.3    n/a       n/a    n/a      n/a           896ed77  r010_flat_timing
    R011  quagga_abw   route, cut    -80.3     -395.4    +5.5    n/a       273    22,896   137,409 die   bf87b1a  r011_top_rebuild_cts_views
-   R012  quagga_abw   ECO           +23.8     0         +3.7    n/a       0      22,896   137,409 die   ccda8ba  r012_top_eco
+   R012  quagga_abw   ECO           +14.5     0         +3.7    n/a       0      22,896   137,409 die   ccda8ba  r012_top_eco
    ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ========================
 
 Hold is the worst at FF. From R005 on, slacks are with the built clock
