@@ -54,3 +54,24 @@ The worst setup path at SS runs inside the top, from the scheduler's
 command register ``cmd_addr[3]`` through a chain of rebuffers. The script
 fails on these misses, and on its bad case, a 300 ps clock, with 18
 failed items.
+
+After the ECO of R012 (its committed script, E6), the same script on the
+ECO's top reads as below. Setup and hold now hold from register to
+register at both corners, and the fast corner passes as a whole. The
+slow corner still fails on the spread, which the ECO leaves alone.
+
+.. table:: Flat timing after the ECO (R010, on R012)
+
+   =========================================  ============  ============
+   Figure                                     SS            FF
+   =========================================  ============  ============
+   setup, worst                               +17.4 ps      +413.3 ps
+   hold, worst                                +15.4 ps      +6.3 ps
+   stall to tile clock-gate enables, setup    +157.7 ps     +528.7 ps
+   stall to tile clock-gate enables, hold     +232.8 ps     +126.6 ps
+   broadcast into the tiles, setup            +38.6 ps      +491.5 ps
+   broadcast into the tiles, hold             +187.8 ps     +87.9 ps
+   latest flop                                580.0 ps      367.3 ps
+   spread over all flops (limit 100 ps)       144.4 ps      99.6 ps
+   verdict                                    FAIL          PASS
+   =========================================  ============  ============
