@@ -232,17 +232,28 @@ module quagga_tile (
     // Assertions
     // ------------------------------------------------------------------
 
+    // A random start state can hold the reset low before the block's
+    // reset has reached this level, so the checks wait until the reset
+    // has been seen for four cycles in a row.
+    logic [2:0] reset_cycles = 3'd0;
+
+    always_ff @(posedge clk) begin
+        if (reset_cycles != 3'd4) begin
+            reset_cycles <= tile_reset ? reset_cycles + 3'd1 : 3'd0;
+        end
+    end
+
     logic [1:0] update_busy;
 
     assign update_busy = read_update_busy | accumulate_update_busy;
 
     partial_load_into_idle_bank : assert property (
-        @(posedge clk) disable iff (tile_reset !== 1'b0)
+        @(posedge clk) disable iff ((tile_reset !== 1'b0) || (reset_cycles != 3'd4))
         !(|((load_dk | load_dv) & update_busy))
     );
 
     key_value_load_into_idle_bank : assert property (
-        @(posedge clk) disable iff (tile_reset !== 1'b0)
+        @(posedge clk) disable iff ((tile_reset !== 1'b0) || (reset_cycles != 3'd4))
         !(|(key_value_load & key_value_busy))
     );
 

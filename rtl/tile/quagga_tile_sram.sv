@@ -26,8 +26,19 @@ module quagga_tile_sram (
     // Assertions
     // ------------------------------------------------------------------
 
+    // A random start state can hold the reset low before the block's
+    // reset has reached this level, so the checks wait until the reset
+    // has been seen for four cycles in a row.
+    logic [2:0] reset_cycles = 3'd0;
+
+    always_ff @(posedge clk) begin
+        if (reset_cycles != 3'd4) begin
+            reset_cycles <= rst ? reset_cycles + 3'd1 : 3'd0;
+        end
+    end
+
     sram_read_write_apart : assert property (
-        @(posedge clk) disable iff (rst !== 1'b0)
+        @(posedge clk) disable iff ((rst !== 1'b0) || (reset_cycles != 3'd4))
         !(write && read)
     );
 
