@@ -30,6 +30,7 @@ something have a record (.rst) of the name given, beside this file.
    R011  quagga_abw   route, cut    -80.3     -395.4    +5.5    n/a       273    22,896   137,409 die   bf87b1a  r011_top_rebuild_cts_views
    R012  quagga_abw   ECO           +14.5     0         +3.7    n/a       0      22,896   137,409 die   ccda8ba  r012_top_eco
    R013  quagga_abw   sign-off      -19.1     n/a       +3.7    n/a       0      22,896   137,409 die   aafb782  r013_top_signoff
+   R014  quagga_abw   sign-off      -19.1     n/a       +3.7    n/a       0      22,887   137,409 die   17601ab  r014_top_signoff_open
    ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ========================
 
 Hold is the worst at FF. From R005 on, slacks are with the built clock
