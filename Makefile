@@ -396,11 +396,11 @@ $(eval $(call stage,TOP,2_1_floorplan,$(TOP_RES)/1_synth.odb,\
     $(TOP_TCL)/floorplan_targets.tcl $(TOP_TCL)/outline.tcl $(TILE_TCL)/scan_swap.tcl $(TOP_TCL)/pins.tcl,\
     do-2_1_floorplan))
 $(eval $(call stage,TOP,2_2_floorplan_macro,$(TOP_RES)/2_1_floorplan.odb,\
-    $(TOP_TCL)/macro.tcl $(TOP_TCL)/regions.tcl,do-2_2_floorplan_macro))
+    $(TOP_TCL)/macro.tcl $(TOP_TCL)/regions.tcl $(TOP_TCL)/floorplan_targets.tcl,do-2_2_floorplan_macro))
 $(eval $(call stage,TOP,2_3_floorplan_tapcell,$(TOP_RES)/2_2_floorplan_macro.odb,,\
     do-2_3_floorplan_tapcell))
 $(eval $(call stage,TOP,2_4_floorplan_pdn,$(TOP_RES)/2_3_floorplan_tapcell.odb,\
-    $(TOP_TCL)/pdn.tcl $(TOP_TCL)/floorplan_done.tcl $(REPORT_HOOKS),\
+    $(TOP_TCL)/pdn.tcl $(TOP_TCL)/floorplan_done.tcl $(TOP_TCL)/floorplan_targets.tcl $(REPORT_HOOKS),\
     do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call stage,TOP,3_1_place_gp_skip_io,$(TOP_RES)/2_4_floorplan_pdn.odb,\
     $(TOP_TCL)/scan_stitch.tcl $(TOP_TCL)/floorplan_targets.tcl,do-3_1_place_gp_skip_io))
@@ -408,11 +408,12 @@ $(eval $(call stage,TOP,3_2_place_iop,$(TOP_RES)/3_1_place_gp_skip_io.odb,,\
     do-3_2_place_iop))
 $(eval $(call stage,TOP,3_3_place_gp,$(TOP_RES)/3_2_place_iop.odb,\
     $(TOP_TCL)/global_place_done.tcl $(TILE_TCL)/scan_enable.tcl $(TOP_TCL)/tile_net_layers.tcl \
-    $(REPORT_HOOKS),do-3_3_place_gp))
+    $(TOP_TCL)/floorplan_targets.tcl $(REPORT_HOOKS),do-3_3_place_gp))
 $(eval $(call stage,TOP,3_4_place_resized,$(TOP_RES)/3_3_place_gp.odb,,\
     do-3_4_place_resized))
 $(eval $(call stage,TOP,3_5_place_dp,$(TOP_RES)/3_4_place_resized.odb,\
-    $(TOP_TCL)/detail_place_done.tcl $(TOP_TCL)/tile_net_layers.tcl $(REPORT_HOOKS),\
+    $(TOP_TCL)/detail_place_done.tcl $(TOP_TCL)/tile_net_layers.tcl $(TOP_TCL)/floorplan_targets.tcl \
+    $(REPORT_HOOKS),\
     do-3_5_place_dp do-3_place do-3_place.sdc))
 
 $(TOP_REP)/%.png: $(TOP_RES)/%.odb $(TILE_TCL)/image.tcl
@@ -442,7 +443,7 @@ $(eval $(call stage,TOP,4_1_cts,$(TOP_RES)/3_5_place_dp.odb,\
     $(TOP_TCL)/floorplan_targets.tcl $(TOP_TIMING_HOOKS),do-4_1_cts do-4_cts))
 $(eval $(call stage,TOP,5_1_grt,$(TOP_RES)/4_1_cts.odb,\
     $(TOP_TCL)/global_route_done.tcl $(TOP_TCL)/tile_net_layers.tcl $(TOP_TCL)/clock_balance.tcl \
-    $(TOP_TIMING_HOOKS),do-5_1_grt))
+    $(TOP_TCL)/floorplan_targets.tcl $(TOP_TIMING_HOOKS),do-5_1_grt))
 $(eval $(call stage,TOP,5_2_route,$(TOP_RES)/5_1_grt.odb,,\
     do-5_2_route))
 $(eval $(call stage,TOP,5_3_fillcell,$(TOP_RES)/5_2_route.odb,$(TOP_TCL)/route_repair.tcl,\

@@ -96,10 +96,12 @@ proc nearest_feed {nets x y aim reach wire_ps buffer_ps} {
     return $chosen
 }
 
+# The net takes its own name, since sign-off's parasitics reader takes a
+# net named like an instance for that instance's pin and drops its wire.
 proc new_clock_buffer {name master input x y} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net

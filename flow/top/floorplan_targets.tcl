@@ -32,9 +32,11 @@ set top_sram_halo       2.0
 # the reduction but its partial registers, the softmax, broadcast and
 # scheduler, the write-bus and stall registers and the gradient egress,
 # which reach all tiles. At the east edge the egress was 470 um from tile
-# 4, and the drain words missed by 330 ps.
+# 4, and the drain words missed by 330 ps. The ingress takes 787 pins
+# beside the band, and at a density of 0.50 every router violation left
+# in run R011 lay within 20 um of the west edge, so it is spread wider.
 set top_regions {
-    ingress west   {^u_(ql_ingress|kv_ingress|block_state)\.} {}   0.50
+    ingress west   {^u_(ql_ingress|kv_ingress|block_state)\.} {}   0.35
     centre  centre {^(u_compute\.u_(reduce|softmax|broadcast|scheduler)\.|u_write_bus\.|u_gr_egress\.|u_compute\.u_sg_egress\.stall\$)}
                    {^u_compute\.u_reduce\.(partial|u_partial_gate)}  0.40
 }
