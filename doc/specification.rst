@@ -645,3 +645,11 @@ only.
 
 Static IR drop is shared as 0.8% in the tile and 2.2% at the top, with 4 mW
 per 256x256 and 1.5 mW per 256x64 SRAM.
+
+The top is fed from supply bumps on M9, pads of 16 um on a square grid of
+43.2 um, which is twice the pitch of the M9 straps, so that every bump
+stands over a strap of its own net. The grid covers the die about half a
+pitch in from each edge, 9 columns by 8 rows with VDD and VSS in a
+checkerboard. M8 and M9 straps of 1.6 um run at a pitch of 21.6 um for
+each net, and M7 straps of 0.544 um at 10.8 um join them to the tiles'
+M6 supply pins.

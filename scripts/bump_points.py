@@ -4,11 +4,12 @@
 # ----------------------------------------------------------------------
 """Print the [power] feed points of the top for its sign-off configuration.
 
-The supply bumps stand on a square grid of PITCH um, VDD and VSS in a
-checkerboard, each a pad of PAD um moved sideways onto the nearest M9
+The supply bumps cover the die on a square grid of PITCH um (43.2 by
+default), about half a pitch in from each edge, VDD and VSS in a
+checkerboard. Each is a pad of PAD um moved sideways onto the nearest M9
 strap of its net. A bump feeds its net where the net's M9 straps cross
-the pad, at three points along each strap. The straps
-are read from the routed DEF.
+the pad, at three points along each strap. The straps are read from the
+routed DEF.
 
 usage: bump_points.py DEF [PITCH] [PAD]
 """
@@ -48,12 +49,17 @@ def read_straps(def_path):
 def main():
     if len(sys.argv) not in (2, 3, 4):
         sys.exit(__doc__)
-    pitch = float(sys.argv[2]) if len(sys.argv) > 2 else 50.0
+    # Twice the M9 strap pitch of the top's grid, so that each bump
+    # stands over a strap of its net. At 50 um the bumps moved up to 10 um
+    # onto the straps, and the columns stood 43 to 65 um apart.
+    pitch = float(sys.argv[2]) if len(sys.argv) > 2 else 43.2
     pad = float(sys.argv[3]) if len(sys.argv) > 3 else 16.0
     die_width, die_height, straps = read_straps(sys.argv[1])
 
-    columns = int(die_width // pitch)
-    rows = int(die_height // pitch)
+    # As many bumps as the die holds at the pitch, rounded, so that the
+    # corner tiles are not left a whole pitch from the nearest bump.
+    columns = max(1, int(round(die_width / pitch)))
+    rows = max(1, int(round(die_height / pitch)))
     margin_x = (die_width - (columns - 1) * pitch) / 2
     margin_y = (die_height - (rows - 1) * pitch) / 2
 
