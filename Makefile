@@ -512,11 +512,84 @@ check-floorplan-top-bad-case:
 	@echo "check-floorplan-top: the bad case fails as it should"
 
 # ----------------------------------------------------------------------
+# Top: ECO
+# ----------------------------------------------------------------------
+
+# Resizing, buffering and net-name ECO on the routed top. ECO_IN names the
+# folder of another routed top (6_final.odb and .sdc). The ECO times the
+# top on the routed tile's views, which sign-off reads, whichever views
+# the layout was built on (ECO_TILE_VIEWS). The ECO's folder mirrors the build
+# folder, so that its sign-off takes -D build=$(ECO).
+ECO              ?= $(BUILD)/eco
+ECO_THREADS      ?= 6
+ECO_CLOCK_EDITS  ?= 1
+ECO_IN           ?= $(TOP_RES)
+ECO_TILE_VIEWS   ?= $(TILE_VIEWS)
+ECO_TOP           = $(ECO)/quagga_abw
+ECO_WORK          = $(ECO_TOP)/layout
+ECO_RES           = $(ECO_WORK)/results/asap7/quagga_abw/base
+ECO_REP           = $(ECO_WORK)/reports/asap7/quagga_abw/base
+ECO_HASH          = $(ECO_TOP)/hash
+ECO_SETTINGS      = TILE_VIEWS_DIR=$(ECO_TILE_VIEWS)
+ECO_TILE_LIBS     = $(foreach corner,slow typ fast,$(ECO_TILE_VIEWS)/quagga_tile_$(corner).lib)
+ECO_TILE_GDS      = $(wildcard $(ECO_TILE_VIEWS)/quagga_tile.gds)
+ECO_GDS_SETTINGS  = $(if $(ECO_TILE_GDS),ADDITIONAL_GDS=$(abspath $(ECO_TILE_GDS)) GDS_ALLOW_EMPTY='fakeram.*')
+
+$(ECO_HASH)/6_1_fill: $(ECO_TILE_LIBS) FORCE
+	$(call stamp,$@,$(ECO_IN)/6_final.odb $(ECO_IN)/6_final.sdc $(TOP_TCL)/eco.tcl $(TOP_TCL)/eco_procs.tcl \
+	    $(TOP_TCL)/floorplan_targets.tcl $(TOP_CFG) $(ECO_TILE_LIBS),$(ECO_IN) $(ECO_TILE_VIEWS) $(ECO_CLOCK_EDITS))
+
+$(ECO_RES)/6_1_fill.odb: $(ECO_HASH)/6_1_fill
+	rm -f $@
+	$(call layout_script,$(TOP_CFG),$(ECO_WORK),$(TOP_TCL)/eco.tcl,eco.log,$(ECO_SETTINGS) \
+	    ECO_INPUT_ODB=$(abspath $(ECO_IN)/6_final.odb) ECO_INPUT_SDC=$(abspath $(ECO_IN)/6_final.sdc) \
+	    ECO_CLOCK_EDITS=$(ECO_CLOCK_EDITS))
+	@test -s $@ || { echo "eco: no database written, see $(ECO_WORK)/logs"; exit 1; }
+
+$(ECO_RES)/6_final.odb: $(ECO_RES)/6_1_fill.odb
+	$(call layout,$(TOP_CFG),$(ECO_WORK),$(TOP_NET),$(ECO_SETTINGS) do-6_report)
+	@test -s $@ && test -s $(ECO_RES)/6_final.spef
+
+$(ECO_RES)/6_final.gds: $(ECO_RES)/6_final.odb $(ECO_TILE_GDS)
+	$(call layout,$(TOP_CFG),$(ECO_WORK),$(TOP_NET),$(ECO_SETTINGS) $(ECO_GDS_SETTINGS) do-gds)
+	@test -s $@
+
+# Sign-off reads the synthesized netlist beside the layout. It is copied
+# as it stands, since an ECO never synthesizes the top again.
+ECO_SYNTH ?= $(TOP_SYN_NET)
+
+$(ECO_TOP)/synth/quagga_abw.v:
+	@mkdir -p $(dir $@)
+	cp $(ECO_SYNTH) $@
+
+$(ECO_REP)/6_final.png: $(ECO_RES)/6_final.odb $(TILE_TCL)/image.tcl
+	rm -f $@
+	IMAGE_DEF=$(abspath $(ECO_RES)/6_final.def) IMAGE_PNG=$(abspath $@) \
+	IMAGE_LEFS="$(LEFS) $(ECO_TILE_VIEWS)/quagga_tile.lef" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(TILE_TCL)/image.tcl \
+	    > $(ECO_REP)/6_final_image.log 2>&1 || { tail -20 $(ECO_REP)/6_final_image.log; exit 1; }
+	@test -s $@ || { tail -5 $(ECO_REP)/6_final_image.log; echo "no picture written"; exit 1; }
+
+.PHONY: eco-top signoff-slack-eco
+eco-top signoff-slack-eco: LAYOUT_THREADS = $(ECO_THREADS)
+
+eco-top: $(ECO_RES)/6_final.gds $(ECO_TOP)/synth/quagga_abw.v
+	@cat $(ECO_REP)/eco_figures.rpt
+
+# Slack and electrical checks of the ECO, and [frozen] against its start
+# (the input with the renamed nets, which the ECO writes)
+ECO_SLACK_OUT ?= $(ECO)/so_slack
+
+signoff-slack-eco: eco-top
+	signoff run signoff/quagga_abw_eco.toml --only slack,electrical,frozen --out $(ECO_SLACK_OUT) \
+	    -D build=$(ECO) -D tile_views=$(ECO_TILE_VIEWS) -D start=$(ECO_RES)/eco_start.def -j $(LAYOUT_THREADS)
+
+# ----------------------------------------------------------------------
 # Hierarchy: flat timing
 # ----------------------------------------------------------------------
 
-# Both levels' final netlists with their extracted parasitics, one corner
-# a session, in mode func.
+# Both levels' final netlists with their extracted parasitics, the top's
+# after its ECO, one corner a session, in mode func.
 FLAT         = $(BUILD)/flat
 FLAT_GROUPS  = AO OA INVBUF SIMPLE SEQ
 FLAT_LIB_slow = SS
@@ -526,7 +599,7 @@ flat_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,$(FLAT_GROUPS),\
             $(TILE_SRAM_LIB) $(TOP_SRAM_LIB)
 
 FLAT_INPUTS = $(TILE_VIEWS)/quagga_tile.v $(TILE_VIEWS)/quagga_tile.spef \
-              $(TOP_RES)/6_final.v $(TOP_RES)/6_final.spef
+              $(ECO_RES)/6_final.v $(ECO_RES)/6_final.spef
 
 # $(call flat_timing,CORNER,SDC,REPORT)
 define flat_timing
@@ -535,7 +608,7 @@ define flat_timing
 	$(call timer_script,scripts/flat_timing.tcl,$(basename $(3)).log,\
 	    FLAT_CORNER=$(1) FLAT_LIBS="$(strip $(call flat_libs,$(FLAT_LIB_$(1))))" \
 	    FLAT_TILE_NET=$(TILE_VIEWS)/quagga_tile.v FLAT_TILE_SPEF=$(TILE_VIEWS)/quagga_tile.spef \
-	    FLAT_TOP_NET=$(TOP_RES)/6_final.v FLAT_TOP_SPEF=$(TOP_RES)/6_final.spef \
+	    FLAT_TOP_NET=$(ECO_RES)/6_final.v FLAT_TOP_SPEF=$(ECO_RES)/6_final.spef \
 	    FLAT_SDC=$(2) FLAT_REPORT=$(abspath $(3)))
 endef
 
@@ -559,78 +632,17 @@ flat-timing-bad-case:
 	@echo "flat timing: the bad case fails as it should"
 
 # ----------------------------------------------------------------------
-# Top: ECO
-# ----------------------------------------------------------------------
-
-# Resizing, buffering and net-name ECO on the routed top. ECO_IN names the
-# folder of another routed top (6_final.odb and .sdc) and ECO_TILE_VIEWS
-# the tile views it was laid out with. The ECO's folder mirrors the build
-# folder, so that its sign-off takes -D build=$(ECO).
-ECO              ?= $(BUILD)/eco
-ECO_THREADS      ?= 6
-ECO_IN           ?= $(TOP_RES)
-ECO_TILE_VIEWS   ?= $(TOP_TILE_VIEWS)
-ECO_TOP           = $(ECO)/quagga_abw
-ECO_WORK          = $(ECO_TOP)/layout
-ECO_RES           = $(ECO_WORK)/results/asap7/quagga_abw/base
-ECO_REP           = $(ECO_WORK)/reports/asap7/quagga_abw/base
-ECO_HASH          = $(ECO_TOP)/hash
-ECO_SETTINGS      = TILE_VIEWS_DIR=$(ECO_TILE_VIEWS)
-ECO_TILE_GDS      = $(wildcard $(ECO_TILE_VIEWS)/quagga_tile.gds)
-ECO_GDS_SETTINGS  = $(if $(ECO_TILE_GDS),ADDITIONAL_GDS=$(abspath $(ECO_TILE_GDS)) GDS_ALLOW_EMPTY='fakeram.*')
-
-$(ECO_HASH)/6_1_fill: FORCE
-	$(call stamp,$@,$(ECO_IN)/6_final.odb $(ECO_IN)/6_final.sdc $(TOP_TCL)/eco.tcl $(TOP_TCL)/eco_procs.tcl \
-	    $(TOP_CFG),$(ECO_IN) $(ECO_TILE_VIEWS))
-
-$(ECO_RES)/6_1_fill.odb: $(ECO_HASH)/6_1_fill
-	rm -f $@
-	$(call layout_script,$(TOP_CFG),$(ECO_WORK),$(TOP_TCL)/eco.tcl,eco.log,$(ECO_SETTINGS) \
-	    ECO_INPUT_ODB=$(abspath $(ECO_IN)/6_final.odb) ECO_INPUT_SDC=$(abspath $(ECO_IN)/6_final.sdc))
-	@test -s $@ || { echo "eco: no database written, see $(ECO_WORK)/logs"; exit 1; }
-
-$(ECO_RES)/6_final.odb: $(ECO_RES)/6_1_fill.odb
-	$(call layout,$(TOP_CFG),$(ECO_WORK),$(TOP_NET),$(ECO_SETTINGS) do-6_report)
-	@test -s $@ && test -s $(ECO_RES)/6_final.spef
-
-$(ECO_RES)/6_final.gds: $(ECO_RES)/6_final.odb $(ECO_TILE_GDS)
-	$(call layout,$(TOP_CFG),$(ECO_WORK),$(TOP_NET),$(ECO_SETTINGS) $(ECO_GDS_SETTINGS) do-gds)
-	@test -s $@
-
-# Sign-off reads the synthesized netlist beside the layout. It is copied
-# as it stands, since an ECO never synthesizes the top again.
-ECO_SYNTH ?= $(TOP_SYN_NET)
-
-$(ECO_TOP)/synth/quagga_abw.v:
-	@mkdir -p $(dir $@)
-	cp $(ECO_SYNTH) $@
-
-.PHONY: eco-top signoff-slack-eco
-eco-top signoff-slack-eco: LAYOUT_THREADS = $(ECO_THREADS)
-
-eco-top: $(ECO_RES)/6_final.gds $(ECO_TOP)/synth/quagga_abw.v
-	@cat $(ECO_REP)/eco_figures.rpt
-
-# Slack and electrical checks of the ECO, and [frozen] against its start
-# (the input with the renamed nets, which the ECO writes)
-ECO_SLACK_OUT ?= $(ECO)/so_slack
-
-signoff-slack-eco: eco-top
-	signoff run signoff/quagga_abw_eco.toml --only slack,electrical,frozen --out $(ECO_SLACK_OUT) \
-	    -D build=$(ECO) -D tile_views=$(ECO_TILE_VIEWS) -D start=$(ECO_RES)/eco_start.def -j $(LAYOUT_THREADS)
-
-# ----------------------------------------------------------------------
 # Hand-off and sign-off
 # ----------------------------------------------------------------------
 
 # The hand-off views of both levels: GDS, netlist, SPEF, SDC and DEF of
-# the top, and the tile's views with its LEF and Liberty.
+# the top after its ECO, and the tile's views with its LEF and Liberty.
 TOP_HANDOFF_DIR = $(TOP)/handoff
 TOP_HANDOFF     = $(foreach kind,gds v spef sdc def,$(TOP_HANDOFF_DIR)/quagga_abw.$(kind))
 
-$(TOP_HANDOFF) &: $(TOP_RES)/6_final.gds
+$(TOP_HANDOFF) &: $(ECO_RES)/6_final.gds
 	@mkdir -p $(TOP_HANDOFF_DIR)
-	$(foreach kind,gds v spef sdc def,cp $(TOP_RES)/6_final.$(kind) $(TOP_HANDOFF_DIR)/quagga_abw.$(kind);)
+	$(foreach kind,gds v spef sdc def,cp $(ECO_RES)/6_final.$(kind) $(TOP_HANDOFF_DIR)/quagga_abw.$(kind);)
 
 .PHONY: all handoff-top signoff
 all: handoff-tile handoff-top
@@ -640,7 +652,7 @@ handoff-top: $(TOP_HANDOFF)
 # Scan shift through the 64 chains of the routed top with its eight
 # tiles, and the bad cases, which must fail. SCAN_TOP_NET can name
 # another routed netlist of the top.
-SCAN_TOP_NET ?= $(TOP_RES)/6_final.v
+SCAN_TOP_NET ?= $(ECO_RES)/6_final.v
 
 .PHONY: scan-shift-top
 scan-shift-top: $(SCAN_TOP_NET) $(TILE_VIEWS)/quagga_tile.v
@@ -654,10 +666,10 @@ SIGNOFF_STEPS = signoff-tile signoff-top flat-timing flat-timing-bad-case \
 
 # Small pictures for the README and the run records, from the flow's own
 .PHONY: readme-picture
-readme-picture: $(TILE_REP)/6_final.png $(TOP_REP)/3_5_place_dp.png
+readme-picture: $(TILE_REP)/6_final.png $(ECO_REP)/6_final.png
 	@mkdir -p doc/images
 	convert $(TILE_REP)/6_final.png -resize 360x doc/images/quagga_tile_layout.png
-	convert $(TOP_REP)/3_5_place_dp.png -resize 480x doc/images/quagga_abw_placed.png
+	convert $(ECO_REP)/6_final.png -resize 480x doc/images/quagga_abw_layout.png
 
 # Directed bench runs against faulty copies of the RTL
 .PHONY: bench-cases
@@ -668,8 +680,9 @@ bench-cases:
 signoff-tile: handoff-tile
 	signoff run signoff/quagga_tile.toml --out $(BUILD)/signoff/quagga_tile
 
-signoff-top: handoff-top
-	signoff run signoff/quagga_abw.toml --out $(BUILD)/signoff/quagga_abw
+signoff-top: handoff-top $(ECO_TOP)/synth/quagga_abw.v
+	signoff run signoff/quagga_abw_eco.toml --out $(BUILD)/signoff/quagga_abw \
+	    -D build=$(ECO) -D start=$(ECO_RES)/eco_start.def
 
 signoff: all
 	@passed=0; failed=0; failures=""; \

@@ -11,10 +11,13 @@ include = "signoff/quagga_abw.toml"
 start = "build/eco/quagga_abw/layout/results/asap7/quagga_abw/base/eco_start.def"
 
 # The ECO resizes cells on late paths and the drivers of long nets, puts
-# a buffer halfway along each long net and renames nets that bore an
-# instance's name. Resized and new cells may have moved into legal sites,
-# so the placement is not frozen.
+# a buffer halfway along each long net, gives late tile inputs a buffer
+# chain of their own and renames nets that bore an instance's name. On
+# the clock tree it splits wide leaves with copies of their buffers and
+# moves registers far from the mean arrival to nearer clock nets. Resized
+# and new cells may have moved into legal sites, so neither placement nor
+# the clock tree is frozen.
 [frozen]
 start  = "$start"
-keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "a sizing and buffering ECO on the routed top keeps its logic, clock tree, pins and outline"
+keep   = ["ports", "logic", "pins", "pin_order", "outline"]
+reason = "a sizing, buffering and clock-leaf ECO on the routed top keeps its logic, pins and outline"

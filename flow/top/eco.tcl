@@ -67,25 +67,46 @@ eco_figures start
 
 remove_fillers
 set before [eco_cell_state]
-
-# ----------------------------------------------------------------------
-# Setup
-# ----------------------------------------------------------------------
-
 global_route -start_incremental
+
+# ----------------------------------------------------------------------
+# Clock tree and tile inputs
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] floorplan_targets.tcl]
+
+# Sign-off allows 55.6 ps between a register's clock and the mean of all
+# the top's registers, and 60 ps of clock slew at TT. The buffers of the
+# landing registers' leaves stood up to 30 um from them, which gave 80 ps
+# of slew at SS, and four gradient egress registers hung 72 ps late on a
+# leaf of their own.
+#
+# Each such edit moves the arrival at the registers it touches, which on
+# run R6 cost the reduction tree up to 27 ps of setup that resizing could
+# not win back, so the edits can be left out (ECO_CLOCK_EDITS = 0).
+if {$::env(ECO_CLOCK_EDITS)} {
+    eco_clock_outliers $top_clock_port 45.0 60.0 $top_clock_wire_ps_per_um
+    eco_clock_split_leaves 52.0 40.0 48
+}
+
+set band_y [expr {round(($top_band - $top_tile_halo - 1.0) * [$block getDbUnitsPerMicron])}]
+eco_direct_feeds $setup_margin $strong_buffer 80.0 $band_y
+eco_figures clock
+
+eco_place_changed $before
+eco_route $before $reports/eco_route_drc_0.rpt
+eco_extract round_0
+eco_figures routed_0
+
+# ----------------------------------------------------------------------
+# Setup, slew and hold
+# ----------------------------------------------------------------------
 
 # The router's own setup repair on this routed top times every net that
 # it changes on estimates, which read the nets over the tiles hundreds of
 # ps late, and it took its repair back. Cells on the late paths are
 # therefore only resized, which keeps every wire and its extraction.
-set sized [eco_size_paths $setup_margin 8]
-puts "ECO: $sized cells resized for setup"
-eco_figures setup
-
-# ----------------------------------------------------------------------
-# Slew, placement and routing
-# ----------------------------------------------------------------------
-
+#
 # The nets that come within the margin of the slew limit run between
 # the band and tile row 1 and take detours of up to 2.5 times the
 # distance over tile row 0, so the wire, not the driver, sets most of
@@ -94,15 +115,25 @@ eco_figures setup
 # asks for. Each such net therefore gets a strong buffer halfway between
 # its driver and its loads, moved off the tiles to the nearest rows, and
 # a small buffer that drives it gets the strong size too. A net whose
-# first half still detours is split again in a second round.
-for {set round 1} {$round <= 2} {incr round} {
+# first half still detours is split again in a later round.
+for {set round 1} {$round <= 3} {incr round} {
+    global_route -start_incremental
+    set before [eco_cell_state]
+
+    set sized [eco_size_paths $setup_margin 8]
+    puts "ECO: $sized cells resized for setup"
+    eco_figures setup_$round
+
     set slew_nets [eco_slew_nets 320 $slew_margin]
-    if {$round > 1} {
-        if {![llength $slew_nets]} break
-        global_route -start_incremental
-        set before [eco_cell_state]
+    if {!$sized && ![llength $slew_nets] && [worst_slack -min -corner fast] >= $hold_margin} {
+        global_route -end_incremental
+        break
     }
-    eco_split_nets $slew_nets $strong_buffer [expr {4 * $setup_margin}]
+    # The last round also splits nets on paths with a quarter of that
+    # slack, since the scan enables that were at risk now have feeds of
+    # their own and new cells now stay in the band's regions.
+    set least_slack [expr {$round < 3 ? 4 * $setup_margin : $setup_margin}]
+    eco_split_nets $slew_nets $strong_buffer $least_slack
     eco_figures slew_$round
 
     # Hold at FF is repaired only where the changes took it under the

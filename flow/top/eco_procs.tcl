@@ -47,10 +47,21 @@ proc eco_touched_nets {before after} {
     set touched [dict create]
     dict for {name state} $before {
         if {[dict exists $after $name] && [dict get $after $name] eq $state} continue
+
+        # A cell that kept its master and place but had pins connected
+        # anew touches only those pins' nets, since a tile has hundreds.
+        if {[dict exists $after $name] && [lrange [dict get $after $name] 0 2] eq [lrange $state 0 2]} {
+            foreach old [lindex $state 3] new [lindex [dict get $after $name] 3] {
+                if {$old eq $new} continue
+                if {$old ne ""} { dict set touched $old 1 }
+                if {$new ne ""} { dict set touched $new 1 }
+            }
+            continue
+        }
         foreach net [lindex $state 3] { if {$net ne ""} { dict set touched $net 1 } }
     }
     dict for {name state} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+        if {[dict exists $before $name]} continue
         foreach net [lindex $state 3] { if {$net ne ""} { dict set touched $net 1 } }
     }
     set block [ord::get_db_block]
@@ -248,10 +259,36 @@ proc eco_split_nets {names strong_buffer least_slack} {
     puts "ECO: [llength $names] nets near the slew limit, $split split, $resized drivers resized: $names"
 }
 
+# A new cell joins the placement region it stands in. The band's centre
+# is a region of its own, and the legaliser kept new buffers out of it:
+# a clock leaf's copy aimed at its registers landed 48 um away, at the
+# region's edge, and its registers saw 101 ps of clock slew.
+proc eco_join_region {inst} {
+    lassign [$inst getLocation] x y
+    foreach group [[ord::get_db_block] getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst $inst
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # Cells that the repairs left alone are locked, so that only new and
 # changed cells move into legal sites.
 proc eco_place_changed {before} {
     set after [eco_cell_state]
+    set joined 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before [$inst getName]] && [$inst getGroup] eq "NULL"} {
+            incr joined [eco_join_region $inst]
+        }
+    }
+    puts "ECO: $joined new cells joined the region they stand in"
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
@@ -299,4 +336,317 @@ proc eco_route {before report} {
         write_db $::env(RESULTS_DIR)/eco_failed.odb
         error "ECO: $markers router violations left, see $report"
     }
+}
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+proc eco_net_driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# The net above a clock net: the input of its driver if that is a buffer,
+# else the net itself, which is then the branch's root (a port or a gate)
+proc eco_clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [eco_net_driver_iterm $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return $net }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+# Clock buffers left without a load go, up to the root.
+proc eco_drop_unloaded {names} {
+    set block [ord::get_db_block]
+    set dropped 0
+    while {[llength $names]} {
+        set names [lassign $names name]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set input [[$driver findITerm A] getNet]
+        if {$input ne "NULL"} { lappend names [$input getName] }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr dropped
+    }
+    return $dropped
+}
+
+proc eco_iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Late arrival at the clock pins of the top's registers of a clock
+proc eco_register_clocks {clock} {
+    set block [ord::get_db_block]
+    set arrivals [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {![get_property $pin is_register_clock]} continue
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne $clock} continue
+        dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+
+# Sign-off bounds the spread of the registers' clock arrivals about their
+# mean. A register beyond the tolerance is moved to the clock net of its
+# own branch, ahead of any other gate, whose driver lies within reach
+# and whose arrival, with the wire to the register, comes nearest the
+# mean.
+proc eco_clock_outliers {clock tolerance reach wire_ps} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set arrivals [eco_register_clocks $clock]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+
+    # Buffered clock nets by root
+    set branches [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set pin [get_pins -quiet [$inst getName]/Y]
+        if {$pin eq ""} continue
+        dict lappend branches [[eco_clock_root $net] getName] \
+            [list $net {*}[$inst getLocation] [get_property $pin arrival_max_rise]]
+    }
+
+    set moved 0
+    set left {}
+    dict for {name arrival} $arrivals {
+        set offset [expr {$arrival - $mean}]
+        if {abs($offset) <= $tolerance} continue
+        lassign [split $name /] inst_name
+        set iterm [[$block findInst $inst_name] findITerm CLK]
+        set old_net [$iterm getNet]
+        set root [[eco_clock_root $old_net] getName]
+        if {![dict exists $branches $root]} continue
+        lassign [eco_iterm_centre $iterm] x y
+        set best ""
+        foreach entry [dict get $branches $root] {
+            lassign $entry net net_x net_y net_arrival
+            if {$net eq $old_net} continue
+            set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+            if {$distance > $reach} continue
+            set miss [expr {abs($net_arrival + $distance * $wire_ps - $mean)}]
+            if {$best eq "" || $miss < $best_miss} {
+                set best $net
+                set best_miss $miss
+            }
+        }
+        if {$best eq "" || $best_miss >= abs($offset) - 10.0} {
+            puts [format "ECO: clock of %s %+.1f ps from the mean, no nearer net" $name $offset]
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        lappend left [$old_net getName]
+        incr moved
+        puts [format "ECO: clock of %s %+.1f ps from the mean, now on %s (about %+.1f ps)" \
+                  $name $offset [$best getName] [expr {$best_miss}]]
+    }
+    eco_drop_unloaded $left
+    puts [format "ECO: mean clock arrival %.1f ps, %d registers moved" $mean $moved]
+    return $moved
+}
+
+# A leaf of the clock tree whose registers see a slow edge, or that has
+# more than most_loads loads, is split along its longer side into groups
+# no wider than span and no larger than most_loads. Each group gets a
+# copy of the driver at its centre, fed from the same net, and the driver
+# goes, since on the landing registers' leaves it stood up to 30 um from
+# them. The count catches leaves that took moved registers, whose new
+# wires the timer does not yet see.
+proc eco_clock_split_leaves {slew_limit span most_loads} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set nets [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {![get_property $pin is_register_clock]} continue
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        if {$net eq "NULL"} continue
+        if {[get_property $pin slew_max_rise] > $slew_limit || [llength [$net getITerms]] > $most_loads + 1} {
+            dict set nets [$net getName] $net
+        }
+    }
+
+    set copies 0
+    dict for {name net} $nets {
+        set driver [eco_net_driver_iterm $net]
+        if {$driver eq "NULL"} continue
+        set driver_inst [$driver getInst]
+        set master [$driver_inst getMaster]
+        if {![string match BUF* [$master getName]]} continue
+        set feed [[$driver_inst findITerm A] getNet]
+
+        set loads {}
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [eco_iterm_centre $iterm] x y
+            lappend loads [list $iterm $x $y]
+            lappend xs $x
+            lappend ys $y
+        }
+        set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+        set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set groups [expr {max(1, int(ceil(max($width, $height) / $span)), \
+                              int(ceil([llength $loads] / double($most_loads))))}]
+        set loads [lsort -integer -index $axis $loads]
+        set size [expr {int(ceil([llength $loads] / double($groups)))}]
+
+        set parts {}
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set part [lrange $loads $first [expr {$first + $size - 1}]]
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load $part {
+                set sum_x [expr {$sum_x + [lindex $load 1]}]
+                set sum_y [expr {$sum_y + [lindex $load 2]}]
+            }
+            set centre_x [expr {round($sum_x / [llength $part])}]
+            set centre_y [expr {round($sum_y / [llength $part])}]
+            lappend parts [list $part $centre_x $centre_y]
+        }
+        foreach entry $parts {
+            lassign $entry part centre_x centre_y
+            set copy_name eco_clock_split_$copies
+            set copy [odb::dbInst_create $block $master $copy_name]
+            set copy_net [odb::dbNet_create $block ${copy_name}_net]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect $feed
+            [$copy findITerm Y] connect $copy_net
+            $copy setLocation $centre_x $centre_y
+            $copy setPlacementStatus PLACED
+            foreach load $part {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            incr copies
+        }
+        eco_drop_unloaded [list $name]
+        puts [format "ECO: clock leaf %s, %d loads over %.1f x %.1f um, %d groups" \
+                  $name [llength $loads] $width $height [llength $parts]]
+    }
+    global_connect
+    puts "ECO: [dict size $nets] clock leaves over $slew_limit ps, $copies driver copies"
+    return $copies
+}
+
+# ----------------------------------------------------------------------
+# Direct feeds to the tiles
+# ----------------------------------------------------------------------
+
+# Repair left some tile inputs at the end of buffer chains that wander
+# over the band and back (the scan enable of u_tile7 ran 460 um of wire
+# for 310 um of distance). Such an input under the margin gets a chain of
+# its own from the path's pin with the longest detour: a buffer beside
+# that pin, since a register there drove the first long wire at 397 ps of
+# slew, then along the top row of the band to below the tile pin and
+# straight up to the row nearest it, with a buffer every step along the
+# band and at both ends of the climb.
+proc eco_direct_feeds {margin buffer_master step band_y} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100 \
+                   -endpoint_path_count 1 -slack_max $margin]
+    set fed 0
+    set left {}
+    set plans {}
+    foreach path $paths {
+        set end_pin [get_property $path endpoint]
+        set end_name [get_full_name $end_pin]
+        lassign [split $end_name /] inst_name term_name
+        set end_inst [$block findInst $inst_name]
+        if {$end_inst eq "NULL" || ![[$end_inst getMaster] isBlock]} continue
+        set end_iterm [$end_inst findITerm $term_name]
+        lassign [eco_iterm_centre $end_iterm] end_x end_y
+
+        # Driver pins along the path, each with the wire still ahead of it
+        set drivers {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst eq "NULL"} continue
+            set output [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+            if {$output eq "NULL"} continue
+            lappend drivers [list $output {*}[$inst getLocation]]
+        }
+        # Only a pin with nothing but buffers after it carries the tile
+        # input's own value. Fed from ahead of an inverter or a gate, five
+        # tile inputs took another signal in a trial of this step.
+        set best ""
+        set ahead 0.0
+        set previous [list $end_x $end_y]
+        foreach entry [lreverse $drivers] {
+            lassign $entry output x y
+            set ahead [expr {$ahead + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+            set previous [list $x $y]
+            set detour [expr {($ahead - abs($x - $end_x) - abs($y - $end_y)) / double($dbu)}]
+            if {$best eq "" || $detour > $best_detour} {
+                set best $output
+                set best_detour $detour
+            }
+            if {![string match BUF* [[[$output getInst] getMaster] getName]]} break
+        }
+        if {$best eq "" || $best_detour < 50.0} continue
+        lappend plans [list $end_iterm $end_name $end_x $end_y $best $best_detour]
+    }
+
+    # The paths are read before any of them is changed.
+    foreach plan $plans {
+        lassign $plan end_iterm end_name end_x end_y best best_detour
+
+        # Buffer places from the source to the pin
+        set source [$best getNet]
+        lassign [[$best getInst] getLocation] x y
+        set places [list [list $x $y]]
+        set along [expr {$end_x - $x}]
+        set count [expr {int(ceil(abs($along) / ($step * $dbu)))}]
+        for {set index 1} {$index <= $count} {incr index} {
+            lappend places [list [expr {round($x + $along * $index / double($count))}] $band_y]
+        }
+        if {!$count} { lappend places [list $end_x $band_y] }
+        if {$end_y > $band_y + 20 * $dbu} { lappend places [list $end_x [expr {$end_y - 4 * $dbu}]] }
+
+        set old_net [$end_iterm getNet]
+        set input $source
+        foreach place $places {
+            set name eco_feed_$fed
+            set buffer [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation {*}$place
+            $buffer setPlacementStatus PLACED
+            set input $net
+            incr fed
+        }
+        $end_iterm disconnect
+        $end_iterm connect $input
+        lappend left [$old_net getName]
+        puts [format "ECO: %s fed directly from %s, detour %.1f um, %d buffers" \
+                  $end_name [[$best getInst] getName] $best_detour [llength $places]]
+    }
+    eco_drop_unloaded $left
+    global_connect
+    return $fed
 }
