@@ -570,6 +570,13 @@ $(ECO_REP)/6_final.png: $(ECO_RES)/6_final.odb $(TILE_TCL)/image.tcl
 	    > $(ECO_REP)/6_final_image.log 2>&1 || { tail -20 $(ECO_REP)/6_final_image.log; exit 1; }
 	@test -s $@ || { tail -5 $(ECO_REP)/6_final_image.log; echo "no picture written"; exit 1; }
 
+# Floorplan, pins, layers and scan chains of the top after its ECO
+.PHONY: check-floorplan-final
+check-floorplan-final: $(ECO_RES)/6_final.gds
+	CHECK_DEF=$(ECO_RES)/6_final.def CHECK_LEFS="$(LEFS) $(ECO_TILE_VIEWS)/quagga_tile.lef" \
+	CHECK_CONFIG=$(TOP_CFG) CHECK_TARGETS=$(TOP_TCL)/floorplan_targets.tcl \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
 .PHONY: eco-top signoff-slack-eco
 eco-top signoff-slack-eco: LAYOUT_THREADS = $(ECO_THREADS)
 
@@ -662,7 +669,7 @@ scan-shift-top: $(SCAN_TOP_NET) $(TILE_VIEWS)/quagga_tile.v
 # after the other, and the project's own checks. Every step runs, and the
 # last line counts them.
 SIGNOFF_STEPS = signoff-tile signoff-top flat-timing flat-timing-bad-case \
-                scan-shift-tile scan-shift-top check-floorplan-top ci-reset bench-cases
+                scan-shift-tile scan-shift-top check-floorplan-final ci-reset bench-cases
 
 # Small pictures for the README and the run records, from the flow's own
 .PHONY: readme-picture
