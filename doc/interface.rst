@@ -237,6 +237,6 @@ resource.
                                                   is zero, the set is sent again
    APB reset during traffic                       the running block is unaffected. The next block
                                                   waits for the reset set to be taken
-   ``sg_credit`` during the compute reset          ignored. From the edge that first samples
+   ``sg_credit`` during the compute reset         ignored. From the edge that first samples
                                                   ``rst_n`` high it is counted
    =============================================  ==================================================

@@ -408,13 +408,13 @@ Both resets are synchronous and active low at the ports.
 
 .. table:: Reset distribution
 
-   =========  ==================================================  ============
-   Reset      Path                                                Depth
-   =========  ==================================================  ============
-   ``rst_n``  edge register, top distribution register, and in   2 at the top,
-              each tile one more register                         3 in a tile
-   ``presetn`` edge register, then the APB registers              1
-   =========  ==================================================  ============
+   ===========  ================================================  =============
+   Reset        Path                                              Depth
+   ===========  ================================================  =============
+   ``rst_n``    edge register, top distribution register, and in  2 at the top,
+                each tile one more register                       3 in a tile
+   ``presetn``  edge register, then the APB registers             1
+   ===========  ================================================  =============
 
 A compute reset alone clears every compute register: the pipeline, the banks'
 states, both egress units, the credit counter and the query block state,

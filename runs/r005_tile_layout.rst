@@ -15,14 +15,14 @@ with hold repaired to a margin of 10 ps.
 
 .. table:: Tile stages (R005)
 
-   ============  =========  ========  ========  ========  =======  =====
-   Stage         Instances  Setup SS  Hold SS   Hold FF   Overflow SLVT
-   ============  =========  ========  ========  ========  =======  =====
-   placement     23,152     +45.3 ps  n/a       n/a       n/a      10.4%
-   clock tree    24,081     +12.1 ps  +25.9 ps  +10.1 ps  n/a      6.0%
-   global route  24,179     +23.5 ps  +28.0 ps  +10.4 ps  1 edge   6.0%
-   final         53,311     +26.8 ps  +26.6 ps  +9.4 ps   n/a      4.5%
-   ============  =========  ========  ========  ========  =======  =====
+   ============  =========  ========  ========  ========  ========  =====
+   Stage         Instances  Setup SS  Hold SS   Hold FF   Overflow  SLVT
+   ============  =========  ========  ========  ========  ========  =====
+   placement     23,152     +45.3 ps  n/a       n/a       n/a       10.4%
+   clock tree    24,081     +12.1 ps  +25.9 ps  +10.1 ps  n/a       6.0%
+   global route  24,179     +23.5 ps  +28.0 ps  +10.4 ps  1 edge    6.0%
+   final         53,311     +26.8 ps  +26.6 ps  +9.4 ps   n/a       4.5%
+   ============  =========  ========  ========  ========  ========  =====
 
 .. figure:: ../doc/images/quagga_tile_layout.png
    :width: 360
