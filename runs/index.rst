@@ -31,6 +31,11 @@ something have a record (.rst) of the name given, beside this file.
    R012  quagga_abw   ECO           +14.5     0         +3.7    n/a       0      22,896   137,409 die   ccda8ba  r012_top_eco
    R013  quagga_abw   sign-off      -19.1     n/a       +3.7    n/a       0      22,896   137,409 die   aafb782  r013_top_signoff
    R014  quagga_abw   sign-off      -19.1     n/a       +3.7    n/a       0      22,887   137,409 die   17601ab  r014_top_signoff_open
+   R015  quagga_abw   GDS           +6.3      0         met     2,180     0      22,896   137,409 die   33f6666  r015_top_rebuild_gds
+   R016  quagga_abw   ECO, trial    -27.0     -112.1    +5.3    n/a       0      22,896   137,409 die   a500f2c  r016_eco_clock_edits
+   R017  quagga_abw   sign-off, ir  n/a       n/a       n/a     n/a       n/a    22,887   137,409 die   ba83638  r017_supply_bumps
+   R018  quagga_abw   ECO           +5.7      0         +5.3    n/a       0      22,896   137,409 die   f2c800d  r018_top_eco_rebuild
+   R019  quagga_abw   sign-off      +13.0     n/a       +4.5    n/a       0      22,887   137,409 die   f2c800d  r019_top_signoff
    ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ========================
 
 Hold is the worst at FF. From R005 on, slacks are with the built clock
@@ -38,4 +43,8 @@ tree, and R006's are the sign-off command's, with extracted parasitics.
 Synthesis slacks (R001, R002) are by ideal clocks and wires by fan-out
 before any repair, so they only rank paths. The tile's core area in R003
 is the placement area at 58% utilization. R003's overflow is from a global
-route run only to read congestion.
+route run only to read congestion. R015's overflow column counts the
+congested edges of global routing. R016 ran the ECO script in a form
+that was changed before it was committed in f2c800d; its record gives
+the differences. From R016 on, the ECO's figures are timed on the routed
+tile's views.

@@ -39,7 +39,7 @@ one or two delay buffers. The final misses are all in the first level of
 the tree (``g_level_one[2].u_fadd.stage_sum[26]`` -27.0 ps), which
 resizing could not win back, and the delayed tiles cost hold at FF until
 the hold repair. The tile delays were therefore dropped, the tolerance
-raised to 45 ps, a leaf is split once it has more than 40 loads, and the
+raised to 45 ps, a leaf is split once it has more than 48 loads, and the
 clock edits can be left out (``ECO_CLOCK_EDITS=0``). The direct feed
 worked: ``u_tile7/scan_en`` no longer appears among the late ends. No
 sign-off was run on this trial.

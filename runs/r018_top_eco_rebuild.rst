@@ -52,4 +52,6 @@ The direct feed had taken its source from the pin with the longest
 detour on the late path, which could lie ahead of an inverter. A feed now
 starts only where nothing but buffers follows up to the tile pin. In A3
 the last round also split three nets on paths with 20 to 40 ps of slack,
-which took 9 ps of setup and left no slew pin in the ECO's timer.
+which took 9 ps of setup and left no slew pin in the ECO's timer. A3
+holds 42,777 standard cells, 4.6% of them SLVT, and is the top that R019
+signs off.
