@@ -66,6 +66,27 @@ at SS (``u_tile4``) and +85.3 ps of hold at FF (``u_tile2``). The scan
 shift passes through all 64 chains of the final netlists, its bad cases
 fail, and the floorplan check passes on the final DEF.
 
+The table below gives the clock arrival at the flops from the clock
+port, for the top and for each tile, from the flat timing at both
+corners.
+
+.. table:: Insertion delay at the flops (R019)
+
+   ==========  ==================  ==================
+   Flops       SS (ps)             FF (ps)
+   ==========  ==================  ==================
+   top         470.0 to 552.0      281.8 to 347.5
+   u_tile0     487.7 to 514.1      294.2 to 317.7
+   u_tile1     472.9 to 499.2      282.5 to 306.0
+   u_tile2     495.6 to 521.9      301.5 to 325.0
+   u_tile3     477.0 to 503.3      293.4 to 316.9
+   u_tile4     493.3 to 519.7      302.3 to 325.8
+   u_tile5     506.1 to 532.5      315.7 to 339.2
+   u_tile6     498.2 to 524.6      313.6 to 337.1
+   u_tile7     479.6 to 506.0      298.1 to 321.6
+   all         470.0 to 552.0      281.8 to 347.5
+   ==========  ==================  ==================
+
 Not covered in full: sign-off's comparison of the final netlist with the
 RTL passes, but 155 of its 16,262 compare points, in the first level of
 the cross-tile tree, rest on 20,000 random cycles rather than a proof;
