@@ -88,7 +88,7 @@ TILE_TCL  = flow/tile
 # $(call stage,LEVEL,STAGE,PREVIOUS,OWN_INPUTS,FLOW_TARGETS): the LEVEL_*
 # variables give the level's folders, settings, netlist and constraints.
 define stage
-$$($(1)_HASH)/$(2): $(3) FORCE
+$$($(1)_HASH)/$(2): $(3) $$($(1)_STAGE_VIEWS) FORCE
 	$$(call stamp,$$@,$(3) $(4) $$($(1)_CFG) $$($(1)_SDC) $$($(1)_STAGE_VIEWS),$(2))
 
 $$($(1)_RES)/$(2).odb: $$($(1)_HASH)/$(2)
