@@ -2,7 +2,9 @@
 // quagga_tile.sv  Attention backward tile, eight dimensions
 // ----------------------------------------------------------------------
 
-module quagga_tile (
+module quagga_tile #(
+    parameter int LANES = 16
+) (
     input  logic         clk,
     input  logic         rst,
     input  logic         scan_en,
@@ -87,11 +89,10 @@ module quagga_tile (
     logic [7:0]           read_address;
     logic [255:0]         read_data;
     logic [255:0]         operand;
-    logic                 operand_first;
-    logic                 operand_second;
+    logic                 operand_valid;
     logic                 operand_phase_b;
     logic                 operand_bank;
-    logic [6:0]           operand_select;
+    logic [3:0]           operand_select;
     logic [15:0]          broadcast_p;
     logic [15:0]          broadcast_ds;
     logic [1:0]           key_value_busy;
@@ -113,8 +114,7 @@ module quagga_tile (
         .read_address    (read_address),
         .read_data       (read_data),
         .operand         (operand),
-        .operand_first   (operand_first),
-        .operand_second  (operand_second),
+        .operand_valid   (operand_valid),
         .operand_phase_b (operand_phase_b),
         .operand_bank    (operand_bank),
         .operand_select  (operand_select),
@@ -139,20 +139,24 @@ module quagga_tile (
     // Multipliers
     // ------------------------------------------------------------------
 
-    logic [7:0][31:0]     product;
-    logic                 product_valid;
-    logic                 product_phase_b;
-    logic                 product_second;
-    logic                 product_bank;
+    logic                        dot_valid;
+    logic [LANES/2-1:0][31:0]    dot_product;
+    logic                        product_update;
+    logic                        product_bank;
+    logic                        update_valid;
+    logic                        update_dk;
+    logic                        update_bank;
+    logic [LANES/2-1:0][31:0]    update_product;
 
-    quagga_tile_mul u_mul (
+    quagga_tile_mul #(
+        .LANES (LANES)
+    ) u_mul (
         .clk             (clk),
         .rst             (tile_reset),
         .scan_en         (scan_en),
         .stall           (stall),
         .operand         (operand),
-        .operand_first   (operand_first),
-        .operand_second  (operand_second),
+        .operand_valid   (operand_valid),
         .operand_phase_b (operand_phase_b),
         .operand_bank    (operand_bank),
         .operand_select  (operand_select),
@@ -160,24 +164,29 @@ module quagga_tile (
         .values          (values),
         .broadcast_p     (broadcast_p),
         .broadcast_ds    (broadcast_ds),
-        .product         (product),
-        .product_valid   (product_valid),
-        .product_phase_b (product_phase_b),
-        .product_second  (product_second),
-        .product_bank    (product_bank)
+        .dot_valid       (dot_valid),
+        .dot_product     (dot_product),
+        .product_update  (product_update),
+        .product_bank    (product_bank),
+        .update_valid    (update_valid),
+        .update_dk       (update_dk),
+        .update_bank     (update_bank),
+        .update_product  (update_product)
     );
 
     // ------------------------------------------------------------------
     // Dot unit and partial port
     // ------------------------------------------------------------------
 
-    quagga_tile_dot u_dot (
+    quagga_tile_dot #(
+        .LANES (LANES)
+    ) u_dot (
         .clk           (clk),
         .rst           (tile_reset),
         .scan_en       (scan_en),
         .stall         (stall),
-        .product_valid (product_valid & ~product_phase_b),
-        .product       (product),
+        .product_valid (dot_valid),
+        .product       (dot_product),
         .part_valid    (part_valid),
         .part_data     (part_data)
     );
@@ -186,22 +195,25 @@ module quagga_tile (
     // Accumulators
     // ------------------------------------------------------------------
 
-    logic [1:0][7:0][31:0] dk;
-    logic [1:0][7:0][31:0] dv;
-    logic [1:0]            accumulate_update_busy;
+    logic [1:0][LANES/2-1:0][31:0] dk;
+    logic [1:0][LANES/2-1:0][31:0] dv;
+    logic [1:0]                    accumulate_update_busy;
 
-    quagga_tile_accum u_accum (
+    quagga_tile_accum #(
+        .LANES (LANES)
+    ) u_accum (
         .clk            (clk),
         .rst            (tile_reset),
         .scan_en        (scan_en),
         .stall          (stall),
-        .operand_update ((operand_first | operand_second) & operand_phase_b),
-        .operand_dk     (operand_second),
+        .operand_update (operand_valid & operand_phase_b),
         .operand_bank   (operand_bank),
-        .update_valid   (product_valid & product_phase_b),
-        .update_dk      (product_second),
-        .update_bank    (product_bank),
-        .product        (product),
+        .product_update (product_update),
+        .product_bank   (product_bank),
+        .update_valid   (update_valid),
+        .update_dk      (update_dk),
+        .update_bank    (update_bank),
+        .product        (update_product),
         .load_dk        (load_dk),
         .load_dv        (load_dv),
         .partial_word   (write_data),

@@ -2,18 +2,21 @@
 // quagga_tile_dot.sv  Dot unit, align, sum and round
 // ----------------------------------------------------------------------
 
-module quagga_tile_dot (
-    input  logic                  clk,
-    input  logic                  rst,
-    input  logic                  scan_en,
-    input  logic                  stall,
-    input  logic                  product_valid,
-    input  logic [7:0][31:0]      product,
-    output logic                  part_valid,
-    output logic [31:0]           part_data
+module quagga_tile_dot #(
+    parameter int LANES = 16
+) (
+    input  logic                      clk,
+    input  logic                      rst,
+    input  logic                      scan_en,
+    input  logic                      stall,
+    input  logic                      product_valid,
+    input  logic [LANES/2-1:0][31:0]  product,
+    output logic                      part_valid,
+    output logic [31:0]               part_data
 );
 
-    localparam int LANES = 8;
+    // One partial sums half of the lanes: q k, or do v a cycle later.
+    localparam int TERMS = LANES / 2;
 
     // ------------------------------------------------------------------
     // Leading zero count, pairwise tree
@@ -66,14 +69,14 @@ module quagga_tile_dot (
     // Stage 1: largest exponent and alignment
     // ------------------------------------------------------------------
 
-    logic [LANES-1:0]       product_sign;
-    logic [LANES-1:0]       product_nan;
-    logic [LANES-1:0]       product_infinite;
-    logic [LANES-1:0][8:0]  product_exponent;
-    logic [LANES-1:0][15:0] product_significand;
+    logic [TERMS-1:0]       product_sign;
+    logic [TERMS-1:0]       product_nan;
+    logic [TERMS-1:0]       product_infinite;
+    logic [TERMS-1:0][8:0]  product_exponent;
+    logic [TERMS-1:0][15:0] product_significand;
 
     always_comb begin
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (int lane = 0; lane < TERMS; lane++) begin
             product_sign[lane]        = product[lane][31];
             product_nan[lane]         = product[lane][30];
             product_infinite[lane]    = product[lane][29];
@@ -85,19 +88,19 @@ module quagga_tile_dot (
     // The leader is the lowest lane of the largest exponent, found from all
     // pairwise compares at once rather than a tree of maximums. Excluded
     // products carry exponent 0, below every real exponent sum.
-    logic [LANES-1:0][LANES-1:0] at_least;
-    logic [LANES-1:0]            leader;
+    logic [TERMS-1:0][TERMS-1:0] at_least;
+    logic [TERMS-1:0]            leader;
     logic [8:0]                  maximum_exponent;
 
     always_comb begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            for (int other = 0; other < LANES; other++) begin
+        for (int lane = 0; lane < TERMS; lane++) begin
+            for (int other = 0; other < TERMS; other++) begin
                 at_least[lane][other] = (product_exponent[lane] >= product_exponent[other]);
             end
         end
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (int lane = 0; lane < TERMS; lane++) begin
             leader[lane] = 1'b1;
-            for (int other = 0; other < LANES; other++) begin
+            for (int other = 0; other < TERMS; other++) begin
                 if (other < lane) begin
                     leader[lane] = leader[lane] & ~at_least[other][lane];
                 end else if (other > lane) begin
@@ -106,15 +109,15 @@ module quagga_tile_dot (
             end
         end
         maximum_exponent = '0;
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (int lane = 0; lane < TERMS; lane++) begin
             maximum_exponent = maximum_exponent | ({9{leader[lane]}} & product_exponent[lane]);
         end
     end
 
-    logic [LANES-1:0][31:0] aligned;
+    logic [TERMS-1:0][31:0] aligned;
 
     always_comb begin
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (int lane = 0; lane < TERMS; lane++) begin
             logic [8:0] difference;
             difference    = maximum_exponent - product_exponent[lane];
             aligned[lane] = (difference > 9'd31) ? 32'd0 : ({product_significand[lane], 16'd0} >> difference[4:0]);
@@ -130,8 +133,8 @@ module quagga_tile_dot (
     assign any_negative_infinite = |(product_infinite & product_sign);
 
     logic                   align_clk;
-    logic [LANES-1:0]       align_sign;
-    logic [LANES-1:0][31:0] align_term;
+    logic [TERMS-1:0]       align_sign;
+    logic [TERMS-1:0][31:0] align_term;
     logic [8:0]             align_exponent;
     logic                   align_nan;
     logic                   align_infinite;
@@ -173,7 +176,7 @@ module quagga_tile_dot (
     always_comb begin
         logic [3:0] negative_count;
         negative_count = '0;
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (int lane = 0; lane < TERMS; lane++) begin
             tree_input[lane] = align_sign[lane] ? ~{4'd0, align_term[lane]} : {4'd0, align_term[lane]};
             negative_count   = negative_count + {3'd0, align_sign[lane]};
         end

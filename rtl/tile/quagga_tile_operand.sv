@@ -18,11 +18,10 @@ module quagga_tile_operand (
     output logic [7:0]   read_address,
     input  logic [255:0] read_data,
     output logic [255:0] operand,
-    output logic         operand_first,
-    output logic         operand_second,
+    output logic         operand_valid,
     output logic         operand_phase_b,
     output logic         operand_bank,
-    output logic [6:0]   operand_select,
+    output logic [3:0]   operand_select,
     output logic [15:0]  broadcast_p,
     output logic [15:0]  broadcast_ds,
     output logic [1:0]   key_value_busy,
@@ -46,15 +45,13 @@ module quagga_tile_operand (
 
     always_ff @(posedge valid_clk) begin
         if (rst) begin
-            address_valid  <= 1'b0;
-            read_valid     <= 1'b0;
-            operand_first  <= 1'b0;
-            operand_second <= 1'b0;
+            address_valid <= 1'b0;
+            read_valid    <= 1'b0;
+            operand_valid <= 1'b0;
         end else begin
-            address_valid  <= cmd_valid;
-            read_valid     <= address_valid;
-            operand_first  <= read_valid;
-            operand_second <= operand_first;
+            address_valid <= cmd_valid;
+            read_valid    <= address_valid;
+            operand_valid <= read_valid;
         end
     end
 
@@ -62,9 +59,10 @@ module quagga_tile_operand (
     // Address register
     // ------------------------------------------------------------------
 
-    logic address_clk;
-    logic address_phase_b;
-    logic address_bank;
+    logic       address_clk;
+    logic [7:0] address_row;
+    logic       address_phase_b;
+    logic       address_bank;
 
     quagga_clock_gate u_address_gate (
         .clk       (clk),
@@ -75,27 +73,24 @@ module quagga_tile_operand (
 
     always_ff @(posedge address_clk) begin
         if (rst) begin
-            read_address    <= '0;
+            address_row     <= '0;
             address_phase_b <= 1'b0;
             address_bank    <= 1'b0;
         end else begin
-            read_address    <= cmd_addr;
+            address_row     <= cmd_addr;
             address_phase_b <= cmd_phase_b;
             address_bank    <= cmd_bank;
         end
     end
 
-    // A stall that holds read data not yet taken by the operand register
-    // keeps chip enable on, so the read repeats and the data survives.
-    assign read = address_valid | (read_valid & stall);
-
     // ------------------------------------------------------------------
     // Read stage tags
     // ------------------------------------------------------------------
 
-    logic read_clk;
-    logic read_phase_b;
-    logic read_bank;
+    logic       read_clk;
+    logic [7:0] read_row;
+    logic       read_phase_b;
+    logic       read_bank;
 
     quagga_clock_gate u_read_gate (
         .clk       (clk),
@@ -106,23 +101,37 @@ module quagga_tile_operand (
 
     always_ff @(posedge read_clk) begin
         if (rst) begin
+            read_row     <= '0;
             read_phase_b <= 1'b0;
             read_bank    <= 1'b0;
         end else begin
+            read_row     <= address_row;
             read_phase_b <= address_phase_b;
             read_bank    <= address_bank;
         end
     end
 
     // ------------------------------------------------------------------
+    // SRAM read port
+    // ------------------------------------------------------------------
+
+    // A stall freezes the address register one read ahead of the operand
+    // register, so while stalled the SRAM reads the row of the read stage
+    // again and the operand register takes that row's word on release.
+    // The stall reaches the address and chip enable through one mux, which
+    // leaves more slack than its clock-gate enables and costs 8 flops
+    // where a held copy of the word would cost 256.
+    assign read         = stall ? read_valid : address_valid;
+    assign read_address = stall ? read_row   : address_row;
+
+    // ------------------------------------------------------------------
     // Multiplier operand selects
     // ------------------------------------------------------------------
 
-    // One-hot selects for the coming multiply, registered so that no decode
-    // sits in front of the multipliers. Bit 0 takes do for the first
-    // operand, bits 1 to 6 take key 0, key 1, value 0, value 1, P or dS for
-    // the second.
-    logic [6:0] next_select;
+    // Registered one-hot selects, so that no decode sits in front of the
+    // multipliers. Bit 0 swaps q and do between the lane halves for phase
+    // B, bits 1 and 2 take key/value bank 0 or 1, bit 3 takes P and dS.
+    logic [3:0] next_select;
 
     always_comb begin
         next_select = '0;
@@ -130,12 +139,7 @@ module quagga_tile_operand (
             next_select[0] = read_phase_b;
             next_select[1] = !read_phase_b && !read_bank;
             next_select[2] = !read_phase_b && read_bank;
-            next_select[5] = read_phase_b;
-        end else if (operand_first) begin
-            next_select[0] = !operand_phase_b;
-            next_select[3] = !operand_phase_b && !operand_bank;
-            next_select[4] = !operand_phase_b && operand_bank;
-            next_select[6] = operand_phase_b;
+            next_select[3] = read_phase_b;
         end
     end
 
@@ -199,18 +203,14 @@ module quagga_tile_operand (
     // Banks in use
     // ------------------------------------------------------------------
 
-    // A second multiply held by a stall still reads its key/value bank on
-    // the next edge.
     always_comb begin
         for (int bank = 0; bank < 2; bank++) begin
             key_value_busy[bank] = (address_valid && !address_phase_b && (address_bank == bank[0]))
                                 || (read_valid && !read_phase_b && (read_bank == bank[0]))
-                                || ((operand_first || (operand_second && stall))
-                                    && !operand_phase_b && (operand_bank == bank[0]));
+                                || (operand_valid && !operand_phase_b && (operand_bank == bank[0]));
             update_busy[bank]    = (address_valid && address_phase_b && (address_bank == bank[0]))
                                 || (read_valid && read_phase_b && (read_bank == bank[0]))
-                                || ((operand_first || operand_second)
-                                    && operand_phase_b && (operand_bank == bank[0]));
+                                || (operand_valid && operand_phase_b && (operand_bank == bank[0]));
         end
     end
 
@@ -229,9 +229,26 @@ module quagga_tile_operand (
         end
     end
 
-    commands_two_cycles_apart : assert property (
+    // Row on the SRAM output, for the check that every operand belongs to
+    // the row commanded for it
+    logic       delivered;
+    logic [7:0] delivered_row;
+
+    always_ff @(posedge clk) begin
+        delivered     <= read;
+        delivered_row <= read_address;
+    end
+
+    // The two lane halves and the one-cycle product hold rely on phase A
+    // and phase B commands taking turns.
+    commands_alternate_phases : assert property (
         @(posedge clk) disable iff ((rst !== 1'b0) || (reset_cycles != 3'd4))
-        !(cmd_valid && !stall && address_valid)
+        !(cmd_valid && !stall && address_valid && (cmd_phase_b == address_phase_b))
+    );
+
+    operand_of_commanded_row : assert property (
+        @(posedge clk) disable iff ((rst !== 1'b0) || (reset_cycles != 3'd4))
+        !(read_valid && !stall && !(delivered && (delivered_row == read_row)))
     );
 
     operand_loads_known_data : assert property (

@@ -48,7 +48,7 @@ module quagga_compute (
     input  logic         sg_credit
 );
 
-    logic [32:0] stage_valid;
+    logic [33:0] stage_valid;
     logic [31:0] scale_c;
     logic [31:0] scale_g;
     logic        mask;
@@ -113,7 +113,7 @@ module quagga_compute (
         .rst            (rst),
         .scan_en        (scan_en),
         .stall          (stall),
-        .stage_valid    (stage_valid[24:14]),
+        .stage_valid    (stage_valid[26:15]),
         .tree_sum       (tree_sum),
         .ld_rdata       (ld_rdata),
         .scale_c        (scale_c),

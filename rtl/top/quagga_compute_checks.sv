@@ -26,16 +26,17 @@ module quagga_compute_checks (
     // Edges counted from the phase A command register
     // ------------------------------------------------------------------
 
-    // The dK update at edge 4t + 30 is 33 edges after the phase A command
-    // and 31 after the phase A SRAM read.
-    localparam int ENTRIES          = 16;
+    // The dK update at edge 2t + 31 is 34 edges after the phase A command
+    // and 32 after the phase A SRAM read.
+    localparam int ENTRIES          = 32;
     localparam int PARTIAL_S_EDGE   = 7;
     localparam int PARTIAL_DP_EDGE  = 8;
-    localparam int RELEASE_EDGE     = 5;
-    localparam int PHASE_B_EDGE     = 26;
+    localparam int RELEASE_EDGE     = 4;
+    localparam int PHASE_B_EDGE     = 27;
     localparam int BROADCAST_EDGE   = 28;
-    localparam int READS_DONE_EDGE  = 29;
-    localparam int DK_UPDATE_EDGE   = 33;
+    localparam int READS_DONE_EDGE  = 30;
+    localparam int DK_UPDATE_EDGE   = 34;
+    localparam int SLOT_EDGES       = 2;
 
     // ------------------------------------------------------------------
     // Free edges and the triples in flight
@@ -50,21 +51,25 @@ module quagga_compute_checks (
     logic [ENTRIES-1:0][7:0]  entry_address;
     logic [ENTRIES-1:0]       entry_bank;
     logic [ENTRIES-1:0][15:0] entry_edge;
-    logic [3:0]               write_index;
+    logic [4:0]               write_index;
     logic                     issue_a;
+    logic [15:0]              last_issue_edge;
+    logic                     issued_before;
 
     assign fresh   = !stall_before;
     assign issue_a = fresh && cmd_valid && !cmd_phase_b;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            stall_before  <= 1'b0;
-            free_edges    <= 16'd0;
-            entry_valid   <= '0;
-            entry_address <= '0;
-            entry_bank    <= '0;
-            entry_edge    <= '0;
-            write_index   <= 4'd0;
+            stall_before    <= 1'b0;
+            free_edges      <= 16'd0;
+            entry_valid     <= '0;
+            entry_address   <= '0;
+            entry_bank      <= '0;
+            entry_edge      <= '0;
+            write_index     <= 5'd0;
+            last_issue_edge <= 16'd0;
+            issued_before   <= 1'b0;
         end else begin
             stall_before <= stall;
             free_edges   <= free_edges + 16'(!stall);
@@ -79,7 +84,9 @@ module quagga_compute_checks (
                 entry_address[write_index] <= cmd_addr;
                 entry_bank[write_index]    <= cmd_bank;
                 entry_edge[write_index]    <= free_edges;
-                write_index                <= write_index + 4'd1;
+                write_index                <= write_index + 5'd1;
+                last_issue_edge            <= free_edges;
+                issued_before              <= 1'b1;
             end
         end
     end
@@ -181,7 +188,7 @@ module quagga_compute_checks (
 
     a_phase_b_edge: assert property (@(posedge clk) disable iff (checks_off)
         fresh |-> ((cmd_valid && cmd_phase_b) == due_phase_b))
-        else $error("phase B command not 26 edges after its phase A command");
+        else $error("phase B command not 27 edges after its phase A command");
 
     a_phase_b_row: assert property (@(posedge clk) disable iff (checks_off)
         (fresh && due_phase_b) |-> ((cmd_addr == due_phase_b_address) && (cmd_bank == due_phase_b_bank)))
@@ -189,7 +196,7 @@ module quagga_compute_checks (
 
     a_partial_s: assert property (@(posedge clk) disable iff (checks_off)
         due_partial_s |-> (part_valid == 8'hff))
-        else $error("tile s partials missing at edge 4t + 4");
+        else $error("tile s partials missing at edge 2t + 4");
 
     a_partial_idle: assert property (@(posedge clk) disable iff (checks_off)
         (!due_partial_s && !due_partial_dp) |-> (part_valid == 8'h00))
@@ -199,9 +206,13 @@ module quagga_compute_checks (
         fresh |-> (bc_valid == due_broadcast))
         else $error("broadcast not 28 edges after the phase A command");
 
+    a_slot_spacing: assert property (@(posedge clk) disable iff (checks_off)
+        (issue_a && issued_before) |-> (16'(free_edges - last_issue_edge) >= 16'(SLOT_EDGES)))
+        else $error("phase A commands closer than one slot");
+
     a_release_edge: assert property (@(posedge clk) disable iff (checks_off)
         kv_bank_release == (fresh && due_release))
-        else $error("K/V bank release not at the last do v product");
+        else $error("K/V bank release not at the last phase A products");
 
     a_release_bank: assert property (@(posedge clk) disable iff (checks_off)
         kv_bank_release |-> (kv_bank_release_bank == due_release_bank))
@@ -209,7 +220,7 @@ module quagga_compute_checks (
 
     a_dk_latency: assert property (@(posedge clk) disable iff (checks_off)
         acc_done == (fresh && due_dk_update))
-        else $error("accumulator done not 31 edges after the last phase A read");
+        else $error("accumulator done not 32 edges after the last phase A read");
 
     a_dk_bank: assert property (@(posedge clk) disable iff (checks_off)
         acc_done |-> (acc_done_bank == due_dk_update_bank))

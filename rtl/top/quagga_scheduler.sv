@@ -36,7 +36,7 @@ module quagga_scheduler (
     output logic [7:0]        cmd_addr,
     output logic              cmd_bank,
 
-    output logic [32:0]       stage_valid,
+    output logic [33:0]       stage_valid,
     output logic [31:0]       scale_c,
     output logic [31:0]       scale_g,
     output logic              mask
@@ -46,9 +46,9 @@ module quagga_scheduler (
     // Slot counter
     // ------------------------------------------------------------------
 
-    logic       control_clk;
-    logic [1:0] slot;
-    logic       boundary;
+    logic control_clk;
+    logic slot;
+    logic boundary;
 
     quagga_clock_gate u_control_gate (
         .clk       (clk),
@@ -59,14 +59,14 @@ module quagga_scheduler (
 
     always_ff @(posedge control_clk) begin
         if (rst) begin
-            slot <= 2'd0;
+            slot <= 1'b0;
         end else begin
-            slot <= slot + 2'd1;
+            slot <= ~slot;
         end
     end
 
     // Phase A commands and the record shift both leave slot cycle 0.
-    assign boundary = (slot == 2'd0);
+    assign boundary = ~slot;
 
     // ------------------------------------------------------------------
     // Row take and phase A issue
@@ -98,14 +98,16 @@ module quagga_scheduler (
     // ------------------------------------------------------------------
 
     // Record k holds the triple whose phase A command left k slots ago, so
-    // the triple of stage k is in record k / 4.
-    logic            record_clk;
-    logic [8:0]      record_valid;
-    logic [8:0][7:0] record_address;
-    logic [8:0]      record_bank;
-    logic [7:0]      record_block_end;
-    logic [5:1]      record_mask;
-    logic            next_mask;
+    // the triple of stage k is in record k / 2. Addresses are kept as far
+    // as the phase B command, and only the last-triple flag after it.
+    logic             record_clk;
+    logic [16:0]      record_valid;
+    logic [13:0][7:0] record_address;
+    logic [16:14]     record_last;
+    logic [16:0]      record_bank;
+    logic [14:0]      record_block_end;
+    logic [12:1]      record_mask;
+    logic             next_mask;
 
     quagga_clock_gate u_record_gate (
         .clk       (clk),
@@ -120,6 +122,7 @@ module quagga_scheduler (
             next_triple      <= 8'd0;
             record_valid     <= '0;
             record_address   <= '0;
+            record_last      <= '0;
             record_bank      <= '0;
             record_block_end <= '0;
             record_mask      <= '0;
@@ -138,28 +141,35 @@ module quagga_scheduler (
             record_block_end[0] <= issue_block_end;
             record_mask[1]      <= next_mask;
 
-            for (int index = 1; index < 9; index++) begin
-                record_valid[index]   <= record_valid[index - 1];
-                record_address[index] <= record_address[index - 1];
-                record_bank[index]    <= record_bank[index - 1];
+            for (int index = 1; index < 17; index++) begin
+                record_valid[index] <= record_valid[index - 1];
+                record_bank[index]  <= record_bank[index - 1];
             end
 
-            for (int index = 1; index < 8; index++) begin
+            for (int index = 1; index < 14; index++) begin
+                record_address[index] <= record_address[index - 1];
+            end
+
+            record_last[14] <= (record_address[13] == 8'hff);
+            record_last[15] <= record_last[14];
+            record_last[16] <= record_last[15];
+
+            for (int index = 1; index < 15; index++) begin
                 record_block_end[index] <= record_block_end[index - 1];
             end
 
-            for (int index = 2; index < 6; index++) begin
+            for (int index = 2; index < 13; index++) begin
                 record_mask[index] <= record_mask[index - 1];
             end
         end
     end
 
     // Stage k is the cycle k after the phase A command register loads. A
-    // register that the pipeline table loads at edge 4t + x is therefore
+    // register that the pipeline table loads at edge 2t + x is therefore
     // enabled in stage x + 2.
     always_comb begin
-        for (int stage = 0; stage < 33; stage++) begin
-            stage_valid[stage] = record_valid[stage / 4] && (slot == 2'((stage + 1) % 4));
+        for (int stage = 0; stage < 34; stage++) begin
+            stage_valid[stage] = record_valid[stage / 2] && (slot == 1'((stage + 1) % 2));
         end
     end
 
@@ -217,14 +227,14 @@ module quagga_scheduler (
 
     quagga_clock_gate u_scale_c_gate (
         .clk       (clk),
-        .enable    (rst | (stage_valid[13] & (record_address[3] == 8'd0) & ~stall)),
+        .enable    (rst | (stage_valid[13] & (record_address[6] == 8'd0) & ~stall)),
         .scan_en   (scan_en),
         .gated_clk (scale_c_clk)
     );
 
     quagga_clock_gate u_scale_g_gate (
         .clk       (clk),
-        .enable    (rst | (stage_valid[16] & (record_address[4] == 8'd0) & ~stall)),
+        .enable    (rst | (stage_valid[19] & (record_address[9] == 8'd0) & ~stall)),
         .scan_en   (scan_en),
         .gated_clk (scale_g_clk)
     );
@@ -245,7 +255,8 @@ module quagga_scheduler (
         end
     end
 
-    assign mask = record_mask[5];
+    // Stages 24 and 25, taken by the softmax at stage 24
+    assign mask = record_mask[12];
 
     // ------------------------------------------------------------------
     // Tile command register
@@ -258,14 +269,14 @@ module quagga_scheduler (
     logic       command_bank_next;
     logic       command_clk;
 
-    // Phase B of the triple six slots back leaves slot cycle 2.
-    assign issue_phase_b = (slot == 2'd2) && record_valid[6];
+    // Phase B of the triple 13 slots back leaves slot cycle 1.
+    assign issue_phase_b = slot && record_valid[13];
 
     always_comb begin
         command_valid_next   = issue || issue_phase_b;
         command_phase_b_next = issue_phase_b;
-        command_address_next = issue ? issue_address : record_address[6];
-        command_bank_next    = issue ? issue_bank : record_bank[6];
+        command_address_next = issue ? issue_address : record_address[13];
+        command_bank_next    = issue ? issue_bank : record_bank[13];
     end
 
     quagga_clock_gate u_command_gate (
@@ -299,14 +310,15 @@ module quagga_scheduler (
     // L/D SRAM read register
     // ------------------------------------------------------------------
 
-    // The enable stays up through the capture cycle as well. The SRAM then
-    // reads the same row again at every frozen edge, so a stall between the
-    // read and the capture still finds the data.
+    // The address is held through stages 14 and 15 with the enable on in
+    // both, and the data is taken at the end of stage 15. A stall in either
+    // stage then makes the SRAM read the same row again, so the data that
+    // is taken always belongs to its own triple.
     logic read_address_clk;
 
     quagga_clock_gate u_read_address_gate (
         .clk       (clk),
-        .enable    (rst | (stage_valid[12] & ~stall)),
+        .enable    (rst | (stage_valid[13] & ~stall)),
         .scan_en   (scan_en),
         .gated_clk (read_address_clk)
     );
@@ -315,7 +327,7 @@ module quagga_scheduler (
         if (rst) begin
             ld_rd_en <= 1'b0;
         end else begin
-            ld_rd_en <= stage_valid[12] || stage_valid[13];
+            ld_rd_en <= stage_valid[13] || stage_valid[14];
         end
     end
 
@@ -323,7 +335,7 @@ module quagga_scheduler (
         if (rst) begin
             ld_rd_addr <= 8'd0;
         end else begin
-            ld_rd_addr <= record_address[3];
+            ld_rd_addr <= record_address[6];
         end
     end
 
@@ -331,9 +343,9 @@ module quagga_scheduler (
     // Row and block events
     // ------------------------------------------------------------------
 
-    // Triple 255 of a row gives the release at edge 4t + 2 (its do v
-    // product), the block reads done at 4t + 26 (its phase B operands) and
-    // the accumulators done at 4t + 30 (its dK update). Each pulse waits out
+    // Triple 255 of a row gives the release at edge 2t + 1 (its phase A
+    // products), the block reads done at 2t + 27 (its phase B operands) and
+    // the accumulators done at 2t + 31 (its dK update). Each pulse waits out
     // a stall on the frozen records and rises at the first free edge.
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -346,12 +358,11 @@ module quagga_scheduler (
             block_spent          <= 1'b0;
         end else begin
             row_start            <= take && !stall;
-            kv_bank_release      <= stage_valid[4] && (record_address[1] == 8'hff) && !stall;
+            kv_bank_release      <= stage_valid[3] && (record_address[1] == 8'hff) && !stall;
             kv_bank_release_bank <= record_bank[1];
-            acc_done             <= stage_valid[32] && (record_address[8] == 8'hff) && !stall;
-            acc_done_bank        <= record_bank[8];
-            block_reads_done     <= stage_valid[28] && (record_address[7] == 8'hff)
-                                 && record_block_end[7] && !stall;
+            acc_done             <= stage_valid[33] && record_last[16] && !stall;
+            acc_done_bank        <= record_bank[16];
+            block_reads_done     <= stage_valid[29] && record_last[14] && record_block_end[14] && !stall;
             if (take && !stall && row_block_end) begin
                 block_spent <= 1'b1;
             end else if (!block_loaded) begin

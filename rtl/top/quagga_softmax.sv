@@ -7,7 +7,7 @@ module quagga_softmax (
     input  logic         rst,
     input  logic         scan_en,
     input  logic         stall,
-    input  logic [24:14] stage_valid,
+    input  logic [26:15] stage_valid,
     input  logic [31:0]  tree_sum,
     input  logic [63:0]  ld_rdata,
     input  logic [31:0]  scale_c,
@@ -16,6 +16,11 @@ module quagga_softmax (
     output logic [15:0]  probability,
     output logic [15:0]  score_gradient
 );
+
+    // A triple enters every 2 cycles, so each register below holds its
+    // value for 2 cycles. Where a step has a cycle to spare, the next step
+    // takes the register in its second cycle rather than through an added
+    // register.
 
     // ------------------------------------------------------------------
     // L/D read data
@@ -27,7 +32,7 @@ module quagga_softmax (
 
     quagga_clock_gate u_row_terms_gate (
         .clk       (clk),
-        .enable    (rst | (stage_valid[14] & ~stall)),
+        .enable    (rst | (stage_valid[15] & ~stall)),
         .scan_en   (scan_en),
         .gated_clk (row_terms_clk)
     );
@@ -117,14 +122,14 @@ module quagga_softmax (
         .rst           (rst),
         .scan_en       (scan_en),
         .enable_first  (stage_valid[19] & ~stall),
-        .enable_second (stage_valid[20] & ~stall),
+        .enable_second (stage_valid[21] & ~stall),
         .x             (exponent_input),
         .result        (exponential)
     );
 
     quagga_clock_gate u_unmasked_probability_gate (
         .clk       (clk),
-        .enable    (rst | (stage_valid[21] & ~stall)),
+        .enable    (rst | (stage_valid[23] & ~stall)),
         .scan_en   (scan_en),
         .gated_clk (unmasked_probability_clk)
     );
@@ -160,7 +165,7 @@ module quagga_softmax (
 
     quagga_clock_gate u_gradient_difference_gate (
         .clk       (clk),
-        .enable    (rst | (stage_valid[17] & ~stall)),
+        .enable    (rst | (stage_valid[18] & ~stall)),
         .scan_en   (scan_en),
         .gated_clk (gradient_difference_clk)
     );
@@ -176,7 +181,7 @@ module quagga_softmax (
     quagga_fmul u_scale_gradient (
         .clk     (clk),
         .rst     (rst),
-        .enable  (stage_valid[18] & ~stall),
+        .enable  (stage_valid[20] & ~stall),
         .scan_en (scan_en),
         .a       (scale_g),
         .b       (gradient_difference),
@@ -185,7 +190,7 @@ module quagga_softmax (
 
     quagga_clock_gate u_scaled_gradient_gate (
         .clk       (clk),
-        .enable    (rst | (stage_valid[19] & ~stall)),
+        .enable    (rst | (stage_valid[22] & ~stall)),
         .scan_en   (scan_en),
         .gated_clk (scaled_gradient_clk)
     );
@@ -212,7 +217,7 @@ module quagga_softmax (
     ) u_probability_gradient (
         .clk     (clk),
         .rst     (rst),
-        .enable  (stage_valid[22] & ~stall),
+        .enable  (stage_valid[24] & ~stall),
         .scan_en (scan_en),
         .a       ({1'b0, unmasked_probability, 16'd0}),
         .b       (scaled_gradient),
@@ -221,22 +226,16 @@ module quagga_softmax (
 
     quagga_clock_gate u_unrounded_gradient_gate (
         .clk       (clk),
-        .enable    (rst | (stage_valid[23] & ~stall)),
+        .enable    (rst | (stage_valid[25] & ~stall)),
         .scan_en   (scan_en),
         .gated_clk (unrounded_gradient_clk)
     );
 
-    // The scheduler's mask belongs to this triple only up to this stage, so
-    // it is taken along for step 8.
-    logic masked;
-
     always_ff @(posedge unrounded_gradient_clk) begin
         if (rst) begin
             unrounded_gradient <= 32'd0;
-            masked             <= 1'b0;
         end else begin
             unrounded_gradient <= score_gradient_product;
-            masked             <= mask;
         end
     end
 
@@ -246,29 +245,66 @@ module quagga_softmax (
     );
 
     // ------------------------------------------------------------------
-    // Step 8, mask and output register
+    // Step 8, mask and output registers
     // ------------------------------------------------------------------
 
-    logic        output_clk;
-    logic [14:0] probability_magnitude;
+    // The scheduler's mask belongs to this triple in stages 24 and 25 only,
+    // so it is taken along for both output registers.
+    logic mask_clk;
+    logic masked;
 
-    quagga_clock_gate u_output_gate (
+    quagga_clock_gate u_mask_gate (
         .clk       (clk),
         .enable    (rst | (stage_valid[24] & ~stall)),
         .scan_en   (scan_en),
-        .gated_clk (output_clk)
+        .gated_clk (mask_clk)
     );
 
-    always_ff @(posedge output_clk) begin
+    always_ff @(posedge mask_clk) begin
+        if (rst) begin
+            masked <= 1'b0;
+        end else begin
+            masked <= mask;
+        end
+    end
+
+    // P is ready a cycle ahead of dS and would be overwritten by the next
+    // triple before dS is rounded, so it has an output register of its own.
+    logic        probability_output_clk;
+    logic        gradient_output_clk;
+    logic [14:0] probability_magnitude;
+
+    quagga_clock_gate u_probability_output_gate (
+        .clk       (clk),
+        .enable    (rst | (stage_valid[25] & ~stall)),
+        .scan_en   (scan_en),
+        .gated_clk (probability_output_clk)
+    );
+
+    quagga_clock_gate u_gradient_output_gate (
+        .clk       (clk),
+        .enable    (rst | (stage_valid[26] & ~stall)),
+        .scan_en   (scan_en),
+        .gated_clk (gradient_output_clk)
+    );
+
+    always_ff @(posedge probability_output_clk) begin
         if (rst) begin
             probability_magnitude <= 15'd0;
-            score_gradient        <= 16'd0;
         end else if (masked) begin
             probability_magnitude <= 15'd0;
-            score_gradient        <= 16'd0;
         end else begin
             probability_magnitude <= unmasked_probability;
-            score_gradient        <= rounded_gradient;
+        end
+    end
+
+    always_ff @(posedge gradient_output_clk) begin
+        if (rst) begin
+            score_gradient <= 16'd0;
+        end else if (masked) begin
+            score_gradient <= 16'd0;
+        end else begin
+            score_gradient <= rounded_gradient;
         end
     end
 
