@@ -3,15 +3,16 @@
 # bench_cases.sh  Directed bench runs against faulty RTL copies
 # ----------------------------------------------------------------------
 #
-# Each tests/cases/bench_*.sed names the RTL file it applies to and the
-# bench run that must catch it. The fault goes into a copy of the RTL,
-# assertions are left out so that only the bench's own checks judge, and
-# the named run must end without BENCH PASS.
+# Each tests/cases/bench_*.sed names the RTL or bench file it applies to
+# and the bench run that must catch it. The fault goes into a copy of the
+# sources, assertions are left out so that only the bench's own checks
+# judge, and the named run must end without BENCH PASS. BENCH_CASE_BUILD gives
+# another build folder than build/bench_cases.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 root=$PWD
-build=$root/build/bench_cases
+build=${BENCH_CASE_BUILD:-$root/build/bench_cases}
 threads=${BENCH_CASE_THREADS:-4}
 
 fail() {
@@ -58,28 +59,29 @@ caught=0
 missed=0
 for case_file in "${cases[@]}"; do
     name=$(basename "$case_file" .sed)
-    target=$(grep -o "Applied to rtl/[^,]*" "$case_file" | cut -d' ' -f3)
+    target=$(grep -o "Applied to \(rtl\|tb\)/[^,]*" "$case_file" | cut -d' ' -f3)
     run=$(grep -o "test=[a-z_]*" "$case_file" | head -1)
-    [ -n "$target" ] && [ -n "$run" ] || fail "$case_file names no RTL file or run"
+    [ -n "$target" ] && [ -n "$run" ] || fail "$case_file names no RTL or bench file or run"
 
     work=$build/$name
     rm -rf "$work"
     mkdir -p "$work"
     cp -r rtl "$work/rtl"
+    cp -r tb "$work/tb"
     sed -i -f "$case_file" "$work/$target"
     if cmp -s "$target" "$work/$target"; then
         fail "$name: the fault did not change $target"
     fi
 
     sources=()
-    for file in "${rtl_files[@]}"; do
+    for file in "${rtl_files[@]}" "${bench_files[@]}"; do
         sources+=("$work/$file")
     done
     verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
         -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --no-assert \
         --Mdir "$work/obj" --cc --main --exe --prefix Vbench --top-module quagga_abw_tb -o bench \
         --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
-        "${models[@]}" "${sources[@]}" "${bench_files[@]}" > "$work/verilate.log" 2>&1 \
+        "${models[@]}" "${sources[@]}" > "$work/verilate.log" 2>&1 \
         || fail "$name: the bench did not build, see $work/verilate.log"
     make -s -C "$work/obj" -f Vbench.mk -j "$threads" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
         > "$work/compile.log" 2>&1 || fail "$name: the bench did not compile, see $work/compile.log"
