@@ -145,6 +145,16 @@ Each key row sends 64 beats of four dS values in triple order: beat b holds
 dS of query rows 4b to 4b+3, row 4b+i in bits [16i+15:16i]. Masked pairs send
 +0. The stream has no row marker, since every row sends exactly 64 beats.
 
+At full rate the block sends a beat every 8 cycles. The credit round trip
+is 5 + k cycles for a receiver that returns the credit k cycles after the
+edge at which it takes the beat. It counts the beat's edge, the receiver's
+edge, k, the two ``sg_credit`` delay stages and the counter. The block
+therefore runs at full rate with a receiver depth of ceil((5 + k) / 8)
+credits, which is 1 credit for k of 3 or less. A deeper receiver lets the
+receiver hold its credits back for longer without stalling the block. The
+block's own output buffer holds 4 beats, so the pipeline stalls 32 cycles
+after the last credit has been used.
+
 3 Registers
 ===========
 

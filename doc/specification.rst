@@ -36,10 +36,10 @@ FP32 scale registers written over APB.
 
 A key row arrives on the key/value stream as its key, value and incoming dK
 and dV partials. The block runs the 256 query rows of the resident block
-against it, one triple every 4 cycles, and returns the updated dK and dV on
+against it, one triple every 2 cycles, and returns the updated dK and dV on
 the gradient stream. Every dS also leaves on the score-gradient stream for
 the query-gradient pass of the matrix engine. Key rows overlap, so a loaded
-block sustains one triple every 4 cycles across key rows.
+block sustains one triple every 2 cycles across key rows.
 
 The datapath follows the processing array of *Robust and Energy Efficient Deep
 Learning Systems*, section 7.2.1 (with the accelerator overview of section
@@ -226,9 +226,11 @@ back.
    SRAM wrapper          256x256 SRAM, one read or write a cycle
    operand register      one 256-bit register, loaded by phase A and phase B
    K/V banks             two banks of 8 keys and 8 values (BF16)
-   multipliers           LANES = 8 BF16 multipliers, exact products
-   dot unit              align, truncate, sum and round of section 2.3
-   accumulate adders     8 FP32 adders, each serving dV then dK of one dimension
+   multipliers           LANES = 16 BF16 multipliers, exact products
+   dot unit              align, truncate, sum and round of section 2.3, once
+                         a cycle
+   accumulate adders     8 FP32 adders, each serving dV then dK of one
+                         dimension, with a bypass of the sum
    accumulator banks     two banks of 8 dK and 8 dV (FP32)
    partial port          32-bit register, s then dp
    drain port            64-bit register, two accumulators a cycle
@@ -244,7 +246,7 @@ back.
    write bus               one 256-bit word to one or two tiles a cycle
    scheduler               256 triples a key row, phase A and phase B reads
    L/D SRAM                256x64, L_r and D_r of each query row
-   reduction               one fixed FP32 tree, s then dp on the next cycle
+   reduction               one fixed FP32 tree, s then dp, every cycle
    softmax                 steps 1 to 8 of section 2.6
    broadcast               P, dS and a valid, registered once, to all tiles
    score-gradient egress   four dS a beat, credit counter, output buffer
@@ -257,26 +259,32 @@ back.
 3.2 Slot schedule
 -----------------
 
-Triples are issued one per 4-cycle slot. Slot cycle k is the cycle number
-modulo 4 of the scheduler's slot counter. With LANES = 8 the multipliers of a
-tile serve four uses in a slot, since every product is exact.
+Triples are issued one per 2-cycle slot. Slot cycle k is the cycle number
+modulo 2 of the scheduler's slot counter. A tile has LANES = 16
+multipliers, and each phase uses all of them in one cycle.
 
 .. table:: Multiplier use in slot t
 
-   ==========  ============================  =========================
-   Slot cycle  Lanes compute                 Result goes to
-   ==========  ============================  =========================
-   0           q_r[d] k_j[d], triple t       dot unit, then s partial
-   1           do_r[d] v_j[d], triple t      dot unit, then dp partial
-   2           P do_r'[d], triple t - N      dV accumulators
-   3           dS q_r'[d], triple t - N      dK accumulators
-   ==========  ============================  =========================
+   ==========  ======================================  ======================
+   Slot cycle  Lanes compute                           Result goes to
+   ==========  ======================================  ======================
+   0           q_r[d] k_j[d] and do_r[d] v_j[d],       dot unit, then the s
+               triple t (phase A)                      and dp partials
+   1           P do_r'[d] and dS q_r'[d],              dV and dK
+               triple t - N (phase B)                  accumulators
+   ==========  ======================================  ======================
 
-The phase B offset is N = 6 slots. Each tile reads its SRAM twice per slot:
-phase A for triple t and phase B for triple t - 6. No query or
+The phase B offset is N = 13 slots. Each tile reads its SRAM in every
+cycle: phase A for triple t and phase B for triple t - 13. No query or
 output-gradient row is held in flops while the top computes P and dS.
 
-The table below numbers the clock edges of triple t from the edge 4t that
+The dot unit sums eight products a cycle. The s products enter it in the
+cycle after the multiply, and the dp products are held one cycle and enter
+in the next, so the partial port sends s and then dp, and the dot unit is
+busy in every cycle. The eight accumulate adders take the dV updates in one
+cycle and the dK updates in the next.
+
+The table below numbers the clock edges of triple t from the edge 2t that
 loads its phase A operands. A register loaded at edge e holds the new value
 in cycle e.
 
@@ -285,35 +293,43 @@ in cycle e.
    ========================================  =========
    Event                                     Edge
    ========================================  =========
-   top scheduler register holds phase A      4t - 3
-   tile address register holds phase A       4t - 2
-   SRAM reads phase A (address taken)        4t - 1
-   operand register loaded (q_r, do_r)       4t
-   product registers, q k / do v             4t + 1, 4t + 2
-   tile partial port, s / dp                 4t + 4, 4t + 5
-   top partial registers, s / dp             4t + 5, 4t + 6
-   P and dS ready at the broadcast input     4t + 24 at the latest
-   top broadcast register                    4t + 25
-   tile broadcast register                   4t + 26
-   top scheduler register holds phase B      4t + 23
-   tile address register holds phase B       4t + 24
-   SRAM reads phase B                        4t + 25
-   operand register loaded (q_r, do_r)       4t + 26
-   product registers, P do / dS q            4t + 27, 4t + 28
-   dV accumulators updated                   4t + 29
-   dK accumulators updated                   4t + 30
+   top scheduler register holds phase A      2t - 3
+   tile address register holds phase A       2t - 2
+   SRAM reads phase A (address taken)        2t - 1
+   operand register loaded (q_r, do_r)       2t
+   product registers, q k and do v           2t + 1
+   tile partial port, s / dp                 2t + 4, 2t + 5
+   top partial registers, s / dp             2t + 5, 2t + 6
+   P and dS ready at the broadcast input     2t + 24 at the latest
+   top broadcast register                    2t + 25
+   tile broadcast register                   2t + 26
+   top scheduler register holds phase B      2t + 24
+   tile address register holds phase B       2t + 25
+   SRAM reads phase B                        2t + 26
+   operand register loaded (q_r, do_r)       2t + 27
+   product registers, P do and dS q          2t + 28
+   dV accumulators updated                   2t + 30
+   dK accumulators updated                   2t + 31
    ========================================  =========
 
 The latency of a triple, from its phase A SRAM read to its last accumulator
-update, is therefore 31 cycles, inside the bound of 32. Each accumulator is
-updated once per slot, and the accumulate adder takes two cycles. The top has
-19 cycles from its partial registers to its broadcast register. The
-reduction and softmax take 17 of them (one for the landing register behind
-the partial registers, two for each FP32 add or multiply, three for exp2,
-one for the BF16 rounding of dS), and the result waits in the softmax output
-register for the broadcast edge. The partial registers stand at the tiles'
-pins and the landing registers at the tree, so that a partial crosses the
-south band in a cycle of its own.
+update, is therefore 32 cycles, the bound. N is the smallest offset at
+which the phase B operands meet the tile broadcast register of the same
+triple. The top has 19 cycles from its partial registers to its broadcast
+register. The reduction and softmax take 17 of them (one for the landing
+register behind the partial registers, two for each FP32 add or multiply,
+three for exp2, one for the BF16 rounding of dS), and the result waits in
+the softmax output register for the broadcast edge. Each step of section
+2.6 has a unit of its own, since a new triple enters every 2 cycles. The
+partial registers stand at the tiles' pins and the landing registers at
+the tree, so that a partial crosses the south band in a cycle of its own.
+
+Each accumulator is updated once every 2 cycles, and the adder takes two
+cycles, so the sum of triple t is written one edge after the adder reads
+the operand for triple t + 1. The adder's result is therefore bypassed
+into the accumulator operand register, and an update never reads the
+accumulator register while the previous sum is still in the adder
+(design review, RA-2).
 
 3.3 Key rows and query blocks
 -----------------------------
@@ -393,9 +409,13 @@ The write path is not frozen. It writes only free banks and an SRAM that has
 no read outstanding, so a beat on the bus during a stall lands as it would
 without one, and no beat is lost (design review, S-3).
 
-During a stall the tile SRAM repeats its last read: its address register is
-frozen with chip enable on and write enable off, so the read data survives
-for the frozen operand register (DR-5).
+During a stall the tile SRAM reads again the row that it took on the edge
+before the stall acted. The frozen address register already holds the next
+row, so while the stall is high the SRAM's address and chip enable come
+from the read stage, which holds the row taken and its valid bit, and
+write enable stays off. On release the operand register takes the word of
+its own triple, and the next read takes the address register's row (design
+review, DR-5 and RA-1).
 
 The score-gradient output buffer holds 4 beats. The stall is set when the
 buffer and the beat being gathered could not take one more beat after the
