@@ -706,51 +706,111 @@ signoff: all
 # ----------------------------------------------------------------------
 
 # Each sign-off run has a folder of its own, since a run empties it.
-CI_OUT          = $(BUILD)/ci
-MUTANT_THREADS ?= 8
+CI_OUT  = $(BUILD)/ci
+CI_LOGS = $(CI_OUT)/logs
+
+# Threads of each step, CI_THREADS where none is given
+CI_THREADS                 ?= 2
+CI_THREADS_ci-mutants-top  ?= 8
+CI_THREADS_ci-mutants-tile ?= 3
+ci_threads = $(or $(CI_THREADS_$(1)),$(CI_THREADS))
+
+# Steps side by side. The CI_JOBS largest thread counts must fit in
+# CI_CORES, which the ci target checks before it starts.
+CI_CORES ?= 15
+CI_JOBS  ?= 4
 
 .PHONY: ci ci-bench-tile ci-bench-top ci-mutants-tile ci-mutants-top ci-coverage-tile ci-coverage-top \
         ci-early-tile ci-early-top ci-reset
 ci-bench-tile:
-	signoff run signoff/quagga_tile.toml --only lock,design,bench --out $(CI_OUT)/tile_bench
+	signoff run signoff/quagga_tile.toml --only lock,design,bench -j $(call ci_threads,$@) --out $(CI_OUT)/tile_bench
 
 ci-bench-top:
-	signoff run signoff/quagga_abw.toml --only lock,design,bench --out $(CI_OUT)/top_bench
+	signoff run signoff/quagga_abw.toml --only lock,design,bench -j $(call ci_threads,$@) --out $(CI_OUT)/top_bench
 
 ci-mutants-tile:
-	signoff run signoff/quagga_tile.toml --only mutants -j $(MUTANT_THREADS) --out $(CI_OUT)/tile_mutants
+	signoff run signoff/quagga_tile.toml --only mutants -j $(call ci_threads,$@) --out $(CI_OUT)/tile_mutants
 
 ci-mutants-top:
-	signoff run signoff/quagga_abw.toml --only mutants -j $(MUTANT_THREADS) --out $(CI_OUT)/top_mutants
+	signoff run signoff/quagga_abw.toml --only mutants -j $(call ci_threads,$@) --out $(CI_OUT)/top_mutants
 
 ci-coverage-tile:
-	signoff run signoff/quagga_tile.toml --only coverage --out $(CI_OUT)/tile_coverage
+	signoff run signoff/quagga_tile.toml --only coverage -j $(call ci_threads,$@) --out $(CI_OUT)/tile_coverage
 
 ci-coverage-top:
-	signoff run signoff/quagga_abw.toml --only coverage --out $(CI_OUT)/top_coverage
+	signoff run signoff/quagga_abw.toml --only coverage -j $(call ci_threads,$@) --out $(CI_OUT)/top_coverage
 
 ci-early-tile: $(TILE_RES)/3_3_place_gp.odb
-	signoff run signoff/quagga_tile.toml --early $(TILE_RES)/3_3_place_gp.def --out $(CI_OUT)/tile_early
+	signoff run signoff/quagga_tile.toml --early $(TILE_RES)/3_3_place_gp.def -j $(call ci_threads,$@) \
+	    --out $(CI_OUT)/tile_early
 
 ci-early-top: $(TOP_SYN_NET)
-	signoff run signoff/quagga_abw.toml --early $(TOP_SYN_NET) --out $(CI_OUT)/top_early
+	signoff run signoff/quagga_abw.toml --early $(TOP_SYN_NET) -j $(call ci_threads,$@) --out $(CI_OUT)/top_early
 
 ci-reset:
 	scripts/reset_xcheck.sh all
 
-# Every step runs even when one before it fails, and the last line counts
-# them.
-CI_STEPS = ci-bench-tile ci-bench-top ci-mutants-tile ci-mutants-top \
-           ci-coverage-tile ci-coverage-top ci-flow ci-early-tile ci-early-top ci-reset
+# The longest steps come first, since make starts them in this order.
+CI_STEPS = ci-mutants-top ci-mutants-tile ci-flow ci-early-tile ci-early-top \
+           ci-coverage-top ci-coverage-tile ci-bench-top ci-bench-tile ci-reset
+
+# Steps that read another's results run after it in the same job. Make
+# would start a step that waits on a prerequisite only after all others.
+CI_AFTER_ci-flow = ci-early-tile
+CI_FIRST_STEPS   = $(filter-out $(foreach step,$(CI_STEPS),$(CI_AFTER_$(step))),$(CI_STEPS))
+
+# $(call ci_step,STEP) runs one step in a make of its own, with its log
+# and exit status under CI_LOGS. The step's make gets -j 1, which takes
+# it off the jobserver of the ci run, so that the layout flow's own make
+# never starts stages side by side or threads beyond the pinned ones.
+define ci_step
+echo "ci: $(1) started with $(call ci_threads,$(1)) threads"; \
+start=$$(date +%s); status=0; \
+$(MAKE) -j 1 --no-print-directory $(1) $(foreach kind,SYNTH LAYOUT EQ,$(kind)_THREADS=$(call ci_threads,$(1))) \
+    > $(CI_LOGS)/$(1).log 2>&1 || status=$$?; \
+echo "$$status $$(($$(date +%s) - start))" > $(CI_LOGS)/$(1).status; \
+echo "ci: $(1) $$([ $$status -eq 0 ] && echo passed || echo failed) in $$(($$(date +%s) - start)) s";
+endef
+
+# A job runs its step and then those after it.
+ci-run-%: FORCE
+	@mkdir -p $(CI_LOGS)
+	@$(foreach step,$* $(CI_AFTER_$*),$(call ci_step,$(step))) true
+
+# Every step runs even when another fails. The logs follow in the order
+# of CI_STEPS, then the tails of those that failed, and the last line
+# counts the steps.
+CI_TAIL ?= 40
 
 ci:
+	@rm -rf $(CI_LOGS)
+	@busiest=$$(printf '%s\n' $(foreach step,$(CI_STEPS),$(call ci_threads,$(step))) \
+	    | sort -rn | head -n $(CI_JOBS) | awk '{ sum += $$1 } END { print sum }'); \
+	if [ $$busiest -gt $(CI_CORES) ]; then \
+	    echo "ci: $(CI_JOBS) steps side by side may take $$busiest threads, over $(CI_CORES)"; exit 1; fi
+	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) side by side, load $$(cut -d ' ' -f 1-3 /proc/loadavg)"
+	@start=$$(date +%s); \
+	$(MAKE) -j $(CI_JOBS) --no-print-directory $(addprefix ci-run-,$(CI_FIRST_STEPS)) || true; \
+	echo "ci: all steps ended after $$(($$(date +%s) - start)) s"
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	    cat $(CI_LOGS)/$$step.log 2>/dev/null || echo "ci: $$step left no log"; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed$${failures:+ (failed:$$failures)}"; \
+	echo "=== summary"; \
+	for step in $(CI_STEPS); do \
+	    status=missing; seconds=-; \
+	    if [ -s $(CI_LOGS)/$$step.status ]; then read status seconds < $(CI_LOGS)/$$step.status || true; fi; \
+	    if [ "$$status" = 0 ]; then result=passed; passed=$$((passed + 1)); \
+	    else result=failed; failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	    printf '%-18s %-7s %6s s  exit %s\n' $$step $$result $$seconds $$status; \
+	done; \
+	for step in $$failures; do \
+	    echo "=== $$step, last $(CI_TAIL) lines of $(CI_LOGS)/$$step.log"; \
+	    tail -n $(CI_TAIL) $(CI_LOGS)/$$step.log 2>/dev/null || echo "ci: $$step left no log"; \
+	done; \
+	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
+	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------
