@@ -64,3 +64,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# ----------------------------------------------------------------------
+# Tile bench
+# ----------------------------------------------------------------------
+
+# At block level a stall can only start in slot cycle 0, so the tile alone
+# is also run with stalls that start in either slot cycle.
+[[extra_bench]]
+top      = "quagga_tile_tb"
+files    = ["tb/quagga_model_pkg.sv", "tests/quagga_tile_tb.sv"]
+plusargs = ["+test=stalls +seed=1", "+test=stalls +seed=2", "+test=random +seed=3"]
