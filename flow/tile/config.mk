@@ -91,14 +91,17 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_DIR)/scan_stitch.tcl
 # Clock tree
 # ----------------------------------------------------------------------
 
-# BUFx12 and larger, with the skew bounded, since the tree builder would
+# BUFx24 alone, with the skew bounded, since the tree builder would
 # otherwise spend skew on setup. The top balances its own registers to
-# the tile's flops, so the tile's spread must stay small. BUFx12 alone
-# took 7 levels and 243 to 257 ps at SS; with BUFx16f and BUFx24 too,
-# the insertion delay was 196 to 213 ps.
+# the tile's flops, so the tile's insertion delay sets the top's, and its
+# spread must stay small. With 3,897 flops, BUFx12 to BUFx24 aimed at a
+# slew of 37.5 ps took 8 levels and 250 to 259 ps at SS, which put the
+# top's flops 80 ps later than with 3,379 flops and past the 595 ps of
+# insertion. BUFx24 alone aimed at 65 ps takes 5 levels, 207 to 225 ps,
+# with 52 ps of slew at the flops.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-                  -root_buf BUFx24_ASAP7_75t_L -max_skew 20
+                  -buf_list {BUFx24_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
+                  -sink_clustering_buffer BUFx24_ASAP7_75t_L -max_slew 65 -max_skew 30
 
 # Repair waits for the port budgets of the built tree, which the
 # constraints take from the mean clock arrival at the flops. The flow
