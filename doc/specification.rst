@@ -565,7 +565,7 @@ of setup and 8 ps of hold uncertainty. Hold is also met at FF.
    Item                                         Budget
    ===========================================  ==============================
    insertion, ``clk`` port to any flop          595 ps at most
-   tile clock pin to tile flop                  220 ps
+   tile clock pin to tile flop                  230 ps
    skew, all flops of both levels               100 ps at most
    top registers                                balanced to the tiles' flops
                                                 (DR-8)
@@ -621,23 +621,26 @@ streams take the east edge, and APB, clocks, resets and scan sit on the south
 edge. Tiles are routed on M1 to M6, the top on M1 to M7, and M8 and M9 carry
 only power.
 
-The outlines below are derived from the first synthesis (run R001 for the
-tile) and the top's routing runs. The tile's scan growth is the area added when
-every flop is swapped for its scan twin. Both outlines are checked against
-these figures by the floorplan check of the flow.
+The outlines below are derived from the synthesis of the sixteen-lane
+tile (run R020) and the top's routing runs. The tile's scan growth is the
+area added when every flop is swapped for its scan twin. Both outlines are
+checked against these figures by the floorplan check of the flow.
 
 .. table:: Tile outline
 
    =================================  ====================
    Item                               Value
    =================================  ====================
-   standard cells after synthesis     2,834.1 um2
-   scan growth, 3,379 flops           246.3 um2
+   standard cells after synthesis     3,379.5 um2
+   scan growth, 3,897 flops           284.1 um2
    256x256 SRAM                       2,793.0 um2
-   core at 58% utilization            10,126.6 um2
-   core, aspect 1:1.5                 82.512 x 125.280 um
-   die, 2.16 um margin                86.832 x 129.600 um
+   core at 58% utilization            11,132.1 um2
+   core, aspect 1:1.5                 86.400 x 131.760 um
+   die, 2.16 um margin                90.720 x 136.080 um
    =================================  ====================
+
+The core's width and height are rounded up to the placement grid, so the
+synthesized area with scan fills 56.7% of it.
 
 The top's die holds the tile cluster with its channels, side margins for
 the stream ports, the south band and a margin on the north edge. Widths
@@ -646,20 +649,22 @@ The band was first 60.48 um (run R004). Global routing then overflowed
 over the 256x64 SRAM, which only M6 crosses while about 1,000 nets run
 from the west ingress to the centre, so the band was raised to 75.60 um
 for more horizontal tracks, and the stream pins stand beside the band
-only.
+only. The top's own logic and its stream pins are unchanged by the move
+to sixteen lanes (23,617 cells after synthesis against 22,896, run
+R021), so the band keeps its height.
 
 .. table:: Top outline
 
    =================================  ========================================
    Item                               Value
    =================================  ========================================
-   width                              2 x 6.48 + 4 x 86.832 + 3 x 10.8
-                                      = 392.688 um
-   height                             75.60 + 2 x 129.6 + 10.8 + 4.32
-                                      = 349.920 um
+   width                              2 x 6.48 + 4 x 90.720 + 3 x 10.8
+                                      = 408.240 um
+   height                             75.60 + 2 x 136.080 + 10.8 + 4.32
+                                      = 362.880 um
    channels between tiles             10.8 um
    south band                         75.60 um
-   die area                           137,409 um2
+   die area                           148,142 um2
    aspect                             1.12
    =================================  ========================================
 

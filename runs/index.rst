@@ -14,9 +14,9 @@ something have a record (.rst) of the name given, beside this file.
 
 .. table:: Runs
 
-   ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ========================
+   ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ============================
    Run   Level        Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Cells    Area (um2)    Commit   Record
-   ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ========================
+   ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ============================
    R001  quagga_tile  synthesis     -74       -11,456   n/a     n/a       n/a    20,276   5,586         98cc7ee  r001_first_synthesis
    R002  quagga_abw   synthesis     -79       -20,365   n/a     n/a       n/a    22,237   3,775         98cc7ee  r001_first_synthesis
    R003  quagga_tile  placement     0         0         n/a     0         n/a    22,950   10,127 core   35f4190  r003_tile_placement
@@ -36,7 +36,12 @@ something have a record (.rst) of the name given, beside this file.
    R017  quagga_abw   sign-off, ir  n/a       n/a       n/a     n/a       n/a    22,887   137,409 die   ba83638  r017_supply_bumps
    R018  quagga_abw   ECO           +5.7      0         +5.3    n/a       0      22,896   137,409 die   f2c800d  r018_top_eco_rebuild
    R019  quagga_abw   sign-off      +13.0     n/a       +4.5    n/a       0      22,887   137,409 die   f2c800d  r019_top_signoff
-   ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ========================
+   R020  quagga_tile  synthesis     -56.6     -9,404    n/a     n/a       n/a    24,424   6,131         2c583bf  r020_sixteen_lane_synthesis
+   R021  quagga_abw   synthesis     -60.3     -6,441    n/a     n/a       n/a    23,617   3,964         2c583bf  r020_sixteen_lane_synthesis
+   R022  quagga_tile  GDS           +32.5     0         n/a     n/a       0      24,423   12,345 die    e6fcc41  r022_tile_clock_tree
+   R023  quagga_abw   route, cut    -212.1    -3,899    -3.3    2,310     0      n/a      148,142 die   fba0496  r022_tile_clock_tree
+   R024  quagga_tile  sign-off      +40.6     n/a       +10.6   n/a       0      24,423   12,345 die    e6fcc41  r024_tile_signoff
+   ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ============================
 
 Hold is the worst at FF. From R005 on, slacks are with the built clock
 tree, and R006's are the sign-off command's, with extracted parasitics.

@@ -13,16 +13,16 @@ quagga_abw_eco,setup_slack_ns,0.013021
 quagga_abw_eco,synth_cells,22887
 quagga_abw_eco,timed_endpoints,28390
 quagga_abw_eco,wire_length_um,1.14952e+06
-quagga_tile,bench_triples_per_kcycle,250
-quagga_tile,cell_area_um2,3351.08
-quagga_tile,core_area_um2,10337.1
-quagga_tile,die_area_um2,11253.4
+quagga_tile,bench_triples_per_kcycle,500
+quagga_tile,cell_area_um2,3953.7
+quagga_tile,core_area_um2,11384.1
+quagga_tile,die_area_um2,12345.2
 quagga_tile,excepted_endpoints,0
 quagga_tile,exceptions,1
-quagga_tile,hold_slack_ns,0.009129
+quagga_tile,hold_slack_ns,0.010587
 quagga_tile,period_ns,1.111
-quagga_tile,power_mw,12.8279
-quagga_tile,setup_slack_ns,0.036188
-quagga_tile,synth_cells,20275
-quagga_tile,timed_endpoints,17732
-quagga_tile,wire_length_um,171344
+quagga_tile,power_mw,14.3519
+quagga_tile,setup_slack_ns,0.040601
+quagga_tile,synth_cells,24423
+quagga_tile,timed_endpoints,20325
+quagga_tile,wire_length_um,199269
