@@ -49,8 +49,8 @@ def read_straps(def_path):
 def main():
     if len(sys.argv) not in (2, 3, 4):
         sys.exit(__doc__)
-    # Twice the M9 strap pitch of the top's grid, so that each bump
-    # stands over a strap of its net. At 50 um the bumps moved up to 10 um
+    # A whole multiple of the M9 strap pitch of the top's grid (four
+    # times 10.8 um), so that each bump stands over a strap of its net. At 50 um the bumps moved up to 10 um
     # onto the straps, and the columns stood 43 to 65 um apart.
     pitch = float(sys.argv[2]) if len(sys.argv) > 2 else 43.2
     pad = float(sys.argv[3]) if len(sys.argv) > 3 else 16.0

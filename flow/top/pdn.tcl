@@ -27,8 +27,8 @@ add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0     -fo
 add_pdn_stripe  -grid core -layer M5 -width 0.120 -pitch 5.40  -offset 0.300 -spacing 0.072
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -pitch 5.40  -offset 0.513 -spacing 0.096
 add_pdn_stripe  -grid core -layer M7 -width 0.544 -pitch 10.80 -offset 1.000 -spacing 0.608
-add_pdn_stripe  -grid core -layer M8 -width 1.600 -pitch 21.60 -offset 2.000 -spacing 1.600
-add_pdn_stripe  -grid core -layer M9 -width 1.600 -pitch 21.60 -offset 2.000 -spacing 1.600
+add_pdn_stripe  -grid core -layer M8 -width 1.600 -pitch 10.80 -offset 2.000 -spacing 1.600
+add_pdn_stripe  -grid core -layer M9 -width 1.600 -pitch 10.80 -offset 2.000 -spacing 1.600
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
