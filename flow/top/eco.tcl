@@ -85,6 +85,7 @@ source [file join [file dirname [info script]] floorplan_targets.tcl]
 # run R6 cost the reduction tree up to 27 ps of setup that resizing could
 # not win back, so the edits can be left out (ECO_CLOCK_EDITS = 0).
 if {$::env(ECO_CLOCK_EDITS)} {
+    eco_clock_gate_outliers $top_clock_port 45.0 60.0 $top_clock_wire_ps_per_um
     eco_clock_outliers $top_clock_port 45.0 60.0 $top_clock_wire_ps_per_um
     eco_clock_split_leaves 52.0 40.0 48
 }

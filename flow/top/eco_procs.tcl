@@ -463,6 +463,81 @@ proc eco_clock_outliers {clock tolerance reach wire_ps} {
     return $moved
 }
 
+# A register behind a clock gate can only move within the gate's own
+# branch. When some of a gate's registers lie beyond the tolerance and
+# the gate's registers sit late on average, the gate itself is moved to
+# an earlier net of the branch above it, within reach, by their mean.
+proc eco_clock_gate_outliers {clock tolerance reach wire_ps} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set arrivals [eco_register_clocks $clock]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+
+    # Offsets of the registers behind each gate
+    set offsets [dict create]
+    dict for {name arrival} $arrivals {
+        lassign [split $name /] inst_name
+        set net [[[$block findInst $inst_name] findITerm CLK] getNet]
+        set driver [eco_net_driver_iterm [eco_clock_root $net]]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+        dict lappend offsets [[$driver getInst] getName] [expr {$arrival - $mean}]
+    }
+
+    # Buffered clock nets by root
+    set branches [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set pin [get_pins -quiet [$inst getName]/Y]
+        if {$pin eq ""} continue
+        dict lappend branches [[eco_clock_root $net] getName] \
+            [list $net {*}[$inst getLocation] [get_property $pin arrival_max_rise]]
+    }
+
+    set moved 0
+    set left {}
+    dict for {gate_name gate_offsets} $offsets {
+        set offset [expr {[tcl::mathop::+ {*}$gate_offsets] / [llength $gate_offsets]}]
+        set latest [tcl::mathfunc::max {*}$gate_offsets]
+        if {$latest <= $tolerance || $offset <= 10.0} continue
+        set iterm [[$block findInst $gate_name] findITerm CLK]
+        set old_net [$iterm getNet]
+        set root [[eco_clock_root $old_net] getName]
+        if {![dict exists $branches $root]} continue
+        set pin [get_pins -quiet $gate_name/CLK]
+        if {$pin eq ""} continue
+        set target [expr {[get_property $pin arrival_max_rise] - $offset}]
+        lassign [eco_iterm_centre $iterm] x y
+        set best ""
+        foreach entry [dict get $branches $root] {
+            lassign $entry net net_x net_y net_arrival
+            if {$net eq $old_net} continue
+            set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+            if {$distance > $reach} continue
+            set miss [expr {abs($net_arrival + $distance * $wire_ps - $target)}]
+            if {$best eq "" || $miss < $best_miss} {
+                set best $net
+                set best_miss $miss
+            }
+        }
+        if {$best eq "" || $best_miss >= $offset - 10.0} {
+            puts [format "ECO: gate %s, %d registers %+.1f ps from the mean (latest %+.1f), no earlier net" \
+                      $gate_name [llength $gate_offsets] $offset $latest]
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        lappend left [$old_net getName]
+        incr moved
+        puts [format "ECO: gate %s, %d registers %+.1f ps from the mean (latest %+.1f), now on %s (about %+.1f ps)" \
+                  $gate_name [llength $gate_offsets] $offset $latest [$best getName] $best_miss]
+    }
+    eco_drop_unloaded $left
+    puts [format "ECO: %d clock gates moved" $moved]
+    return $moved
+}
+
 # A leaf of the clock tree whose registers see a slow edge, or that has
 # more than most_loads loads, is split along its longer side into groups
 # no wider than span and no larger than most_loads. Each group gets a
