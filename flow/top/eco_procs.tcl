@@ -401,6 +401,21 @@ proc eco_register_clocks {clock} {
     return $arrivals
 }
 
+# Buffered clock nets by root, each with its driver's place and arrival
+proc eco_clock_branches {} {
+    set branches [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set pin [get_pins -quiet [$inst getName]/Y]
+        if {$pin eq ""} continue
+        dict lappend branches [[eco_clock_root $net] getName] \
+            [list $net {*}[$inst getLocation] [get_property $pin arrival_max_rise]]
+    }
+    return $branches
+}
+
 # Sign-off bounds the spread of the registers' clock arrivals about their
 # mean. A register beyond the tolerance is moved to the clock net of its
 # own branch, ahead of any other gate, whose driver lies within reach
@@ -412,17 +427,7 @@ proc eco_clock_outliers {clock tolerance reach wire_ps} {
     set arrivals [eco_register_clocks $clock]
     set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 
-    # Buffered clock nets by root
-    set branches [dict create]
-    foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm Y] getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-        set pin [get_pins -quiet [$inst getName]/Y]
-        if {$pin eq ""} continue
-        dict lappend branches [[eco_clock_root $net] getName] \
-            [list $net {*}[$inst getLocation] [get_property $pin arrival_max_rise]]
-    }
+    set branches [eco_clock_branches]
 
     set moved 0
     set left {}
@@ -483,17 +488,7 @@ proc eco_clock_gate_outliers {clock tolerance reach wire_ps} {
         dict lappend offsets [[$driver getInst] getName] [expr {$arrival - $mean}]
     }
 
-    # Buffered clock nets by root
-    set branches [dict create]
-    foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm Y] getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-        set pin [get_pins -quiet [$inst getName]/Y]
-        if {$pin eq ""} continue
-        dict lappend branches [[eco_clock_root $net] getName] \
-            [list $net {*}[$inst getLocation] [get_property $pin arrival_max_rise]]
-    }
+    set branches [eco_clock_branches]
 
     set moved 0
     set left {}
