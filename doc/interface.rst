@@ -109,6 +109,22 @@ The block accepts at most one query beat every 2 cycles and one L/D beat
 every 8 cycles. A full load of 1,024 query beats and 32 L/D beats takes at
 least 2,304 cycles.
 
+A key row whose 24 beats were accepted before the ``ql_last`` handshake sends
+its first score-gradient beat 44 cycles after that handshake when the last
+beat is a query beat, and 50 cycles after it when the last beat is an L/D
+beat. Both figures are one cycle longer when the handshake falls in slot cycle
+0 (specification, section 3.2), because a row starts only in slot cycle 0.
+They hold when every earlier score-gradient beat has been sent, the block
+holds a credit, the set has been taken since the last reset of either domain,
+and neither reset is asserted in between. After a query beat, ``kv_ready``
+must also be 1 in the two cycles that follow the handshake, so that no
+key/value word takes the write bus first. The 44 cycles are 3 for the ingress
+and the two tile words on the write bus, 4 until the query block state is
+LOADED, which covers the tile's write-bus register and SRAM write, 0 or 1 to
+the slot boundary, and 37 from the row start to the beat that carries the dS
+of triple 3. The eight L/D writes of an L/D beat take 6 cycles more than two
+tile words.
+
 2.3 Key/value stream
 --------------------
 
