@@ -11,7 +11,8 @@ Quagga-ABW Design Review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second review of the plan added
-cases S-1 to S-5. Each finding below was shown by a failing case, and each
+cases S-1 to S-5, and a review of the move to sixteen lanes and a 2-cycle
+slot added RA-1 to RA-3. Each finding below was shown by a failing case, and each
 row names the fix and the test or run that covers it. Bench runs are named by
 their plusargs and are listed in section 2.
 
@@ -26,15 +27,15 @@ their plusargs and are listed in section 2.
    DR-2   serious   a waiting load is starved, or a load and  ``kv_block_end`` ends a block, loads wait   ``test=block_change``; ``a_row_start``
                     a row start meet, or a row starts before  for the block-end row's last read, a row
                     the last load word lands                  starts after the last load write lands
-   DR-3   serious   at two cycles per FP32 step the latency   every FP32 step is given two cycles, N = 6  ``a_dk_latency``, ``a_broadcast_edge``; R002
-                    exceeds 32 cycles                         and the latency is fixed at 31 cycles
+   DR-3   serious   at two cycles per FP32 step the latency   every FP32 step is given two cycles, N =    ``a_dk_latency``, ``a_broadcast_edge``; R002
+                    exceeds 32 cycles                         13 and the latency is fixed at 32 cycles
                                                               (specification, section 3.2)
    DR-4   serious   an APB write of the next block's base     the compute side takes the set only at a    ``test=apb_regs``, ``test=compute_reset``
                     unmasks triples of the running block      block-start or ``kv_first`` row, writes
                                                               complete after it is taken, and the set is
                                                               resent after a compute reset
-   DR-5   serious   a read issued just before a stall is      during a stall the SRAM repeats its last    ``test=stalls``; ``operand_loads_known_data``
-                    lost while its capture flop is frozen     read
+   DR-5   serious   a read issued just before a stall is      during a stall the SRAM re-reads the row    ``test=stalls``; ``operand_loads_known_data``
+                    lost while its capture flop is frozen     of its read stage (see RA-1)
    DR-6   serious   a stage behind a bubble repeats its       valid bits are enabled by reset or not      ``test=compute_reset``, ``test=random,seed=2``; reset check
                     triple, and a closed gate stops the       stall, data by reset or (valid and not
                     synchronous reset                         stall)
@@ -75,6 +76,18 @@ their plusargs and are listed in section 2.
    S-5    serious   after an APB reset alone the compute      the APB side resends its set after its own  ``test=apb_reset``
                     side keeps a set that software cannot     reset, and the next block waits for it
                     read back
+   RA-1   serious   with a read every cycle, the stall        while stalled the SRAM's address and chip   ``test=stalls`` (dense rows);
+                    freezes the address register one read     enable come from the read stage, which      ``operand_of_commanded_row``;
+                    ahead, and the frozen edges re-read the   holds the row the SRAM last took            fault case ``bench_stall_read_lost``
+                    next row, so the row read before the
+                    stall is lost
+   RA-2   serious   at one update of an accumulator every 2   eight adders take dV then dK every cycle,   ``test=workload`` (dense rows);
+                    cycles, the next update reads the         and the adder's sum is bypassed into the    ``accumulator_read_after_write``;
+                    accumulator one edge before the sum is    accumulator operand register                fault case
+                    written, and half the triples are lost                                                ``bench_accumulate_no_bypass``
+   RA-3   minor     a supply grid sized for the tiles'        bumps and straps sized for the whole        top sign-off, ir (R027)
+                    doubled power alone misses the top's      block's current, about 200 mW
+                    IR limit
    =====  ========  ========================================  ==========================================  ==========================================
 
 2 Tests and runs named above
@@ -90,10 +103,11 @@ change. A run is named by its plusargs.
    Run                           What it drives
    ============================  ==============================================
    ``test=workload``             one full load, then key rows back to back with
-                                 every output ready; prints the throughput
+                                 every output ready; prints the throughput,
+                                 then runs dense rows
    ``test=stalls``               credits withheld and ``gr_ready`` low for one
-                                 cycle and for long, from every slot cycle,
-                                 and both streams blocked together
+                                 cycle and for long, at every point of a row,
+                                 both streams blocked together, and dense rows
    ``test=block_change``         loads in any order, a late block-end row with
                                  the next load waiting, loads offered -3 to +3
                                  cycles from ``kv_last``, a source running ahead
@@ -113,6 +127,12 @@ change. A run is named by its plusargs.
                                  over several blocks (N = 1, 2, 3), with a
                                  compute reset on even seeds
    ============================  ==============================================
+
+Dense rows have no zero operand, and neighbouring rows differ in every
+lane, so an operand of the wrong row or a lost or doubled accumulator
+update moves dS, dK or dV far beyond rounding. The stall register can
+rise only at slot cycle 0, on the edge after a dS completes a
+score-gradient beat, so no bench run starts a stall at slot cycle 1.
 
 The assertions named above stand in the RTL beside the logic that they
 check (``a_*`` in the top's units, the named properties in the tile).

@@ -669,12 +669,19 @@ R021), so the band keeps its height.
    =================================  ========================================
 
 Static IR drop is shared as 0.8% in the tile and 2.2% at the top, with 4 mW
-per 256x256 and 1.5 mW per 256x64 SRAM.
+per 256x256 and 1.5 mW per 256x64 SRAM. At one triple every 2 cycles a
+tile draws 14.35 mW at the workload (run R024), and the top's own tree,
+softmax and broadcast run twice as often, so the top's grid is sized for
+the whole block's current, not for the tiles' alone (design review,
+RA-3).
 
 The top is fed from supply bumps on M9, pads of 16 um on a square grid of
-43.2 um, which is twice the pitch of the M9 straps, so that every bump
-stands over a strap of its own net. The grid covers the die about half a
-pitch in from each edge, 9 columns by 8 rows with VDD and VSS in a
-checkerboard. M8 and M9 straps of 1.6 um run at a pitch of 21.6 um for
-each net, and M7 straps of 0.544 um at 10.8 um join them to the tiles'
-M6 supply pins.
+43.2 um, four times the pitch of the M9 straps, so that every bump stands
+over a strap of its own net. The grid covers the die about half a pitch
+in from each edge, 9 columns by 8 rows with VDD and VSS in a
+checkerboard. M8 and M9 straps of 1.6 um run at a pitch of 10.8 um for
+each net, twice the density of the eight-lane block, since the drop lay
+mostly in this mesh between the bumps (run R017) and the kit allows M8
+and M9 no wider than 2 um. M7 straps of 0.544 um at 10.8 um join them to
+the tiles' M6 supply pins. The top's drop is 1.26% on VDD and 1.04% on
+VSS (run R027).
