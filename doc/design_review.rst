@@ -25,8 +25,8 @@ their plusargs and are listed in section 2.
                     partials into bank A while row j still    last dK update and last drain word, and
                     updates and drains it                     partial words wait for it
    DR-2   serious   a waiting load is starved, or a load and  ``kv_block_end`` ends a block, loads wait   ``test=block_change``; ``a_row_start``
-                    a row start meet, or a row starts before  for the block-end row's last read, a row
-                    the last load word lands                  starts after the last load write lands
+                    a row start meet, or a row starts before  for the block-end row's last read, a row    fault case
+                    the last load word lands                  starts after the last load write lands      ``bench_load_landing_early``
    DR-3   serious   at two cycles per FP32 step the latency   every FP32 step is given two cycles, N =    ``a_dk_latency``, ``a_broadcast_edge``; R002
                     exceeds 32 cycles                         13 and the latency is fixed at 32 cycles
                                                               (specification, section 3.2)
