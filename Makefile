@@ -683,6 +683,12 @@ readme-picture: $(TILE_REP)/6_final.png $(ECO_REP)/6_final.png
 bench-cases:
 	scripts/bench_cases.sh
 
+# Formal proofs of the surviving mutants that leave the ports unchanged,
+# each with a control that must fail
+.PHONY: mutant-proofs
+mutant-proofs:
+	scripts/mutant_proofs.sh
+
 .PHONY: signoff-tile signoff-top
 signoff-tile: handoff-tile
 	signoff run signoff/quagga_tile.toml --out $(BUILD)/signoff/quagga_tile
