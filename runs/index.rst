@@ -41,6 +41,11 @@ something have a record (.rst) of the name given, beside this file.
    R022  quagga_tile  GDS           +32.5     0         n/a     n/a       0      24,423   12,345 die    e6fcc41  r022_tile_clock_tree
    R023  quagga_abw   route, cut    -212.1    -3,899    -3.3    2,310     0      n/a      148,142 die   fba0496  r022_tile_clock_tree
    R024  quagga_tile  sign-off      +40.6     n/a       +10.6   n/a       0      24,423   12,345 die    e6fcc41  r024_tile_signoff
+   R025  quagga_abw   GDS           +7.5      0         +7.3    2,236     0      23,617   148,142 die   5c66659  r025_top_rebuild_eco
+   R026  quagga_abw   ECO           +19.8     0         +5.3    n/a       0      23,617   148,142 die   0bbad74  r025_top_rebuild_eco
+   R027  quagga_abw   sign-off      +10.3     n/a       +5.3    n/a       0      23,608   148,142 die   0bbad74  r027_signoff_both_levels
+   R028  quagga_tile  sign-off      +40.6     n/a       +10.6   n/a       0      24,423   12,345 die    cd529e3  r027_signoff_both_levels
+   R029  quagga_abw   sign-off      +10.3     n/a       +5.3    n/a       0      23,608   148,142 die   1e04155  r027_signoff_both_levels
    ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ============================
 
 Hold is the worst at FF. From R005 on, slacks are with the built clock
@@ -52,4 +57,9 @@ route run only to read congestion. R015's overflow column counts the
 congested edges of global routing. R016 ran the ECO script in a form
 that was changed before it was committed in f2c800d; its record gives
 the differences. From R016 on, the ECO's figures are timed on the routed
-tile's views.
+tile's views. From R020 on, the tile has sixteen lanes and the block one
+triple every 2 cycles. R023 gathers two top runs on earlier clock trees
+of the tile, both stopped before they ended. R025's overflow column
+counts congested gcell edges of global routing, as R015's does. R026's
+figures are those of the ECO's last form, run on the top rebuilt from a
+clean folder.

@@ -1,18 +1,18 @@
 name,figure,value
-quagga_abw_eco,bench_triples_per_kcycle,250
-quagga_abw_eco,cell_area_um2,5756.71
-quagga_abw_eco,core_area_um2,82209.7
-quagga_abw_eco,die_area_um2,137409
+quagga_abw_eco,bench_triples_per_kcycle,500
+quagga_abw_eco,cell_area_um2,6514.5
+quagga_abw_eco,core_area_um2,88119.2
+quagga_abw_eco,die_area_um2,148142
 quagga_abw_eco,excepted_endpoints,870
 quagga_abw_eco,exceptions,5
-quagga_abw_eco,hold_slack_ns,0.004451
+quagga_abw_eco,hold_slack_ns,0.005274
 quagga_abw_eco,max_delays_ns,11.111
 quagga_abw_eco,period_ns,1.111
-quagga_abw_eco,power_mw,115.92
-quagga_abw_eco,setup_slack_ns,0.013021
-quagga_abw_eco,synth_cells,22887
-quagga_abw_eco,timed_endpoints,28390
-quagga_abw_eco,wire_length_um,1.14952e+06
+quagga_abw_eco,power_mw,132.65
+quagga_abw_eco,setup_slack_ns,0.010252
+quagga_abw_eco,synth_cells,23608
+quagga_abw_eco,timed_endpoints,28756
+quagga_abw_eco,wire_length_um,1.20089e+06
 quagga_tile,bench_triples_per_kcycle,500
 quagga_tile,cell_area_um2,3953.7
 quagga_tile,core_area_um2,11384.1
