@@ -85,18 +85,13 @@ source [file join [file dirname [info script]] floorplan_targets.tcl]
 # run R6 cost the reduction tree up to 27 ps of setup that resizing could
 # not win back, so the edits can be left out (ECO_CLOCK_EDITS = 0).
 #
-# Sign-off read 64.5 ps of slew at TT on the leaves of the softmax's
-# P y2 multiplier (R027), whose buffers stand 27 um from their registers,
-# where the timer here reads under 52 ps at SS. Those leaves are split
-# by name.
-set listed_clock_leaves {
-    clknet_leaf_0_u_compute_u_softmax_u_probability_gradient__0001_
-    clknet_leaf_1_u_compute_u_softmax_u_probability_gradient__0001_
-}
+# A leaf can also come over the limit once the ECO's own routing has
+# wired it again, so every round below checks the leaves once more on the
+# new extraction.
 if {$::env(ECO_CLOCK_EDITS)} {
     eco_clock_gate_outliers $top_clock_port 45.0 60.0 $top_clock_wire_ps_per_um
     eco_clock_outliers $top_clock_port 45.0 60.0 $top_clock_wire_ps_per_um
-    eco_clock_split_leaves 52.0 40.0 48 $listed_clock_leaves
+    eco_clock_split_leaves 52.0 40.0 48
 }
 
 set band_y [expr {round(($top_band - $top_tile_halo - 1.0) * [$block getDbUnitsPerMicron])}]
@@ -126,12 +121,11 @@ eco_figures routed_0
 # its driver and its loads, moved off the tiles to the nearest rows, and
 # a small buffer that drives it gets the strong size too. A net whose
 # first half still detours is split again in a later round.
-# Sign-off read 324.9 ps of slew at SS on this tile input (R027), 5 ps
-# over its limit, where the timer here reads it within the margin, so
-# its net is split in the first round by name.
-set listed_slew_pins {u_tile5/wb_data[100]}
-
-for {set round 1} {$round <= 3} {incr round} {
+#
+# Each round checks the state that the last one routed, so a net or a
+# clock leaf that the router has detoured is repaired in the next round.
+# The loop ends on a round that finds nothing to change.
+for {set round 1} {$round <= 5} {incr round} {
     global_route -start_incremental
     set before [eco_cell_state]
 
@@ -140,12 +134,11 @@ for {set round 1} {$round <= 3} {incr round} {
     eco_figures setup_$round
 
     set slew_nets [eco_slew_nets 320 $slew_margin]
-    if {$round == 1} {
-        foreach pin $listed_slew_pins {
-            lappend slew_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
-        }
+    set leaf_copies 0
+    if {$::env(ECO_CLOCK_EDITS)} {
+        set leaf_copies [eco_clock_split_leaves 52.0 40.0 48]
     }
-    if {!$sized && ![llength $slew_nets] && [worst_slack -min -corner fast] >= $hold_margin} {
+    if {!$sized && ![llength $slew_nets] && !$leaf_copies && [worst_slack -min -corner fast] >= $hold_margin} {
         global_route -end_incremental
         break
     }

@@ -539,17 +539,12 @@ proc eco_clock_gate_outliers {clock tolerance reach wire_ps} {
 # copy of the driver at its centre, fed from the same net, and the driver
 # goes, since on the landing registers' leaves it stood up to 30 um from
 # them. The count catches leaves that took moved registers, whose new
-# wires the timer does not yet see. Leaves named in listed are taken
-# whatever the timer reads on them.
-proc eco_clock_split_leaves {slew_limit span most_loads {listed {}}} {
+# wires the timer does not yet see.
+proc eco_clock_split_leaves {slew_limit span most_loads} {
+    if {![info exists ::eco_clock_split_count]} { set ::eco_clock_split_count -1 }
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set nets [dict create]
-    foreach name $listed {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "eco_clock_split_leaves: no net $name" }
-        dict set nets $name $net
-    }
     foreach pin [get_pins -hierarchical */CLK] {
         if {![get_property $pin is_register_clock]} continue
         set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
@@ -601,7 +596,7 @@ proc eco_clock_split_leaves {slew_limit span most_loads {listed {}}} {
         }
         foreach entry $parts {
             lassign $entry part centre_x centre_y
-            set copy_name eco_clock_split_$copies
+            set copy_name eco_clock_split_[incr ::eco_clock_split_count]
             set copy [odb::dbInst_create $block $master $copy_name]
             set copy_net [odb::dbNet_create $block ${copy_name}_net]
             $copy_net setSigType CLOCK
