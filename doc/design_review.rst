@@ -79,12 +79,14 @@ their plusargs and are listed in section 2.
    RA-1   serious   with a read every cycle, the stall        while stalled the SRAM's address and chip   ``test=stalls`` (dense rows);
                     freezes the address register one read     enable come from the read stage, which      ``operand_of_commanded_row``;
                     ahead, and the frozen edges re-read the   holds the row the SRAM last took            fault case ``bench_stall_read_lost``
-                    next row, so the row read before the
+                    next row, so the row read before the                                                  sign-off fault ``stall_read_lost`` (top)
                     stall is lost
    RA-2   serious   at one update of an accumulator every 2   eight adders take dV then dK every cycle,   ``test=workload`` (dense rows);
                     cycles, the next update reads the         and the adder's sum is bypassed into the    ``accumulator_read_after_write``;
                     accumulator one edge before the sum is    accumulator operand register                fault case
-                    written, and half the triples are lost                                                ``bench_accumulate_no_bypass``
+                    written, and half the triples are lost                                                ``bench_accumulate_no_bypass``;
+                                                                                                          sign-off fault
+                                                                                                          ``accumulate_bypass_removed`` (tile)
    RA-3   minor     a supply grid sized for the tiles'        bumps and straps sized for the whole        top sign-off, ir (R027)
                     doubled power alone misses the top's      block's current, about 200 mW
                     IR limit

@@ -75,3 +75,27 @@ reason = "scan flops are swapped in and chains stitched after the floorplan"
 top      = "quagga_tile_tb"
 files    = ["tb/quagga_model_pkg.sv", "tests/quagga_tile_tb.sv"]
 plusargs = ["+test=stalls +seed=1", "+test=stalls +seed=2", "+test=random +seed=3"]
+
+# ----------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------
+
+# The design's own hazards, each from a bench case of tests/cases
+[[fault]]
+name  = "accumulate_bypass_removed"
+build = "sed -i -f tests/cases/tile_bench_accumulate_no_bypass.sed rtl/tile/quagga_tile_accum.sv"
+fails = "bench"
+
+[[fault]]
+name  = "stall_enable_late"
+build = "sed -i -f tests/cases/tile_bench_stall_enable_late.sed rtl/tile/quagga_tile.sv"
+fails = "bench"
+
+# The first scan input of the routed netlist tied low
+[[fault]]
+name    = "scan_chain_cut"
+build   = "sed -i -f tests/cases/scan_shift_cut.sed build/quagga_tile/layout/results/asap7/quagga_tile/base/6_final.v"
+command = "scripts/scan_shift.sh tile design"
+says    = "design: failed"
+needs   = ["build/quagga_tile/layout/results/asap7/quagga_tile/base/6_final.v",
+           "build/quagga_tile/layout/reports/asap7/quagga_tile/base/4_scan_chains.rpt"]
