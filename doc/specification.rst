@@ -606,6 +606,36 @@ are clocked about 100 ps ahead of the flops.
 9 Floorplan
 ===========
 
+9.1 Planned sizes
+-----------------
+
+The requirements plan each tile at 26,000 placed cells and the top at
+18,000, about 226,000 for the block. The plan is corrected to the sizes
+that synthesis gives for the structure of sections 3 and 4, as the table
+below shows. The tile comes out 6% smaller than planned with sixteen
+lanes. The top comes out 31% larger, because every FP32 add and multiply
+of the cross-tile tree and of the softmax is given two cycles at 900 MHz
+(design review, DR-3), which puts a pipeline register inside each of
+them.
+
+.. table:: Planned sizes
+
+   =========  ==================  ===============  =========================
+   Level      Requirements' plan  Corrected plan   Synthesis (run)
+   =========  ==================  ===============  =========================
+   tile       26,000 cells        24,500 cells     24,424 cells (R020)
+   top        18,000 cells        23,700 cells     23,617 cells (R021)
+   block      226,000 cells       219,700 cells    219,009 cells
+   =========  ==================  ===============  =========================
+
+The block's figure is eight tiles and the top. The specification's limits
+give each level twice the requirements' plan (52,000 and 36,000 cells),
+and sign-off allows 1.5 times that, so both corrected sizes stand well
+within the size check.
+
+9.2 Outlines
+------------
+
 The figures below are derived from the first synthesis and are recorded in
 the run records. The tile outline follows from its cell area and SRAM at 58%
 utilization and an aspect of 1:1.5 (portrait). The tile SRAM sits on the
