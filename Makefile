@@ -39,12 +39,14 @@ LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 # ----------------------------------------------------------------------
 
 # $(call stamp,FILE,INPUTS,WORDS) writes the hash of the inputs' content
-# and of the words, and touches FILE only when it differs.
+# and of the words, and touches FILE only when it differs. The new hash
+# goes to a file of the shell's own, since the steps of make signoff
+# can check one stamp side by side.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ echo "$(strip $(3))"; sha256sum $(2); } > $(1).new
-	@if cmp -s $(1).new $(1); then rm -f $(1).new; \
-	 else mv -f $(1).new $(1); echo "changed inputs: $(1)"; fi
+	@{ echo "$(strip $(3))"; sha256sum $(2); } > $(1).new.$$$$; \
+	if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; \
+	else mv -f $(1).new.$$$$ $(1); echo "changed inputs: $(1)"; fi
 endef
 
 # ----------------------------------------------------------------------
@@ -221,8 +223,58 @@ $(TILE_VIEWS)/quagga_tile.gds: $(TILE_RES)/6_final.gds
 	@mkdir -p $(TILE_VIEWS)
 	cp $< $@
 
+# Parasitics of each sign-off corner and constraints of each mode as an
+# integrator reads them, written by the timer outside the flow. The flow
+# names the corners SS, TT and FF slow, typ and fast.
+VIEW_THREADS   ?= 4
+VIEW_CORNERS    = SS TT FF
+VIEW_MODES      = func shift
+VIEW_RULES      = $(PLATFORM)/rcx_patterns.rules
+VIEW_TECH_LEF   = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+VIEW_CODE_slow  = SS
+VIEW_CODE_typ   = TT
+VIEW_CODE_fast  = FF
+
+# Standard cells of a corner in every Vt. FF also has a SIMPLE_RVT view
+# of 2025, which the flow does not read.
+view_cells = $(foreach vt,LVT RVT SLVT,$(foreach group,AO OA INVBUF SIMPLE SEQ,\
+                 $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2[12]*.lib*)))
+
+TILE_VIEW_LOG  = $(TILE_LOG)
+TILE_SPEFS     = $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/quagga_tile_$(corner).spef)
+TILE_SDCS      = $(foreach mode,$(VIEW_MODES),$(TILE_VIEWS)/quagga_tile_$(mode).sdc)
+TILE_VIEW_LIBS = $(foreach corner,slow typ fast,$(TILE_VIEWS)/quagga_tile_$(corner).lib)
+
+$(TILE_SPEFS) $(TILE_SDCS) $(TILE_VIEWS)/views_check.rpt: private LAYOUT_THREADS = $(VIEW_THREADS)
+
+$(TILE_VIEWS)/quagga_tile_%.spef: $(TILE_RES)/6_final.odb scripts/extract_spef.tcl
+	@mkdir -p $(TILE_VIEWS) $(TILE_VIEW_LOG)
+	rm -f $@
+	$(call timer_script,scripts/extract_spef.tcl,$(TILE_VIEW_LOG)/views_spef_$*.log,\
+	    SPEF_ODB=$< SPEF_RULES=$(VIEW_RULES) SPEF_OUT=$@)
+	@test -s $@
+
+$(TILE_VIEWS)/quagga_tile_%.sdc: $(TILE_RES)/6_final.odb $(TILE_VIEWS)/quagga_tile_SS.spef scripts/mode_sdc.tcl $(TILE_SDC)
+	rm -f $@
+	$(call timer_script,scripts/mode_sdc.tcl,$(TILE_VIEW_LOG)/views_sdc_$*.log,\
+	    SDC_MODE=$* SDC_LIBS="$(strip $(call view_cells,SS) $(TILE_SRAM_LIB))" SDC_ODB=$< \
+	    SDC_SPEF=$(TILE_VIEWS)/quagga_tile_SS.spef SDC_FILE=$(TILE_SDC) SDC_OUT=$@)
+	@test -s $@
+
+# The router reads the LEF and the timer the Liberty views back, against
+# the tile's DEF. A broken view stops the build here.
+$(TILE_VIEWS)/views_check.rpt: $(TILE_VIEWS)/quagga_tile.lef $(TILE_VIEW_LIBS) $(TILE_VIEWS)/quagga_tile.def \
+                               scripts/check_views.tcl
+	rm -f $@
+	$(call timer_script,scripts/check_views.tcl,$(TILE_VIEW_LOG)/views_check.log,\
+	    CHECK_CELL=quagga_tile CHECK_TECH_LEF=$(VIEW_TECH_LEF) CHECK_LEF=$(TILE_VIEWS)/quagga_tile.lef \
+	    CHECK_DEF=$(TILE_VIEWS)/quagga_tile.def CHECK_LIBS="$(TILE_VIEW_LIBS)" CHECK_CLOCKS=clk \
+	    CHECK_OBS_LAYERS="M1 M2 M3 M4 M5 M6" CHECK_SUPPLY_LAYER=M6 CHECK_REPORT=$@)
+	@tail -1 $@
+
 .PHONY: handoff-tile
-handoff-tile: views-tile $(TILE_HANDOFF) $(TILE_VIEWS)/quagga_tile.gds
+handoff-tile: views-tile $(TILE_HANDOFF) $(TILE_VIEWS)/quagga_tile.gds $(TILE_SPEFS) $(TILE_SDCS) \
+              $(TILE_VIEWS)/views_check.rpt
 	@ls -l $(TILE_VIEWS)
 
 # ----------------------------------------------------------------------
@@ -578,7 +630,10 @@ check-floorplan-final: $(ECO_RES)/6_final.gds
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 .PHONY: eco-top signoff-slack-eco
-eco-top signoff-slack-eco: LAYOUT_THREADS = $(ECO_THREADS)
+# The ECO's threads are pinned whichever goal builds it, since its
+# routing follows the thread count.
+$(ECO_RES)/6_1_fill.odb $(ECO_RES)/6_final.odb $(ECO_RES)/6_final.gds: private LAYOUT_THREADS = $(ECO_THREADS)
+signoff-slack-eco: private LAYOUT_THREADS = $(ECO_THREADS)
 
 eco-top: $(ECO_RES)/6_final.gds $(ECO_TOP)/synth/quagga_abw.v
 	@cat $(ECO_REP)/eco_figures.rpt
@@ -638,6 +693,16 @@ flat-timing-bad-case:
 	@grep "FLAT TIMING FAIL" $(FLAT)/bad_case.rpt
 	@echo "flat timing: the bad case fails as it should"
 
+# Datasheet of both reports, named after the run whose layout they timed
+# (make flat-timing-report RUN=R030)
+COMMIT ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: flat-timing-report
+flat-timing-report: $(FLAT)/flat_slow.rpt $(FLAT)/flat_fast.rpt
+	@test -n "$(RUN)" || { echo "flat timing report: RUN is not set"; exit 1; }
+	python3 scripts/flat_timing_report.py --run $(RUN) --commit $(COMMIT) \
+	    --slow $(FLAT)/flat_slow.rpt --fast $(FLAT)/flat_fast.rpt --output doc/flat_timing_report.rst
+
 # ----------------------------------------------------------------------
 # Hand-off and sign-off
 # ----------------------------------------------------------------------
@@ -651,10 +716,88 @@ $(TOP_HANDOFF) &: $(ECO_RES)/6_final.gds
 	@mkdir -p $(TOP_HANDOFF_DIR)
 	$(foreach kind,gds v spef sdc def,cp $(ECO_RES)/6_final.$(kind) $(TOP_HANDOFF_DIR)/quagga_abw.$(kind);)
 
+# Parasitics of each corner, constraints of each mode, and the LEF and
+# timing views of the top, as for the tile. The timing views come from the
+# routed top after its ECO with the routed tile's views, one corner a
+# session.
+TOP_VIEW_LOG    = $(TOP)/views_logs
+TOP_SPEFS       = $(foreach corner,$(VIEW_CORNERS),$(TOP_HANDOFF_DIR)/quagga_abw_$(corner).spef)
+TOP_SDCS        = $(foreach mode,$(VIEW_MODES),$(TOP_HANDOFF_DIR)/quagga_abw_$(mode).sdc)
+TOP_VIEW_LIBS   = $(foreach corner,slow typ fast,$(TOP_HANDOFF_DIR)/quagga_abw_$(corner).lib)
+TOP_VIEW_INPUTS = $(ECO_RES)/6_final.odb $(TOP_SPEFS) $(ECO_TILE_LIBS) $(TOP_TCL)/views.tcl $(TOP_SDC)
+top_view_libs   = $(strip $(call view_cells,$(1)) $(TOP_SRAM_LIB) $(ECO_TILE_VIEWS)/quagga_tile_$(2).lib)
+
+$(TOP_SPEFS) $(TOP_SDCS) $(TOP_VIEW_LIBS) $(TOP_HANDOFF_DIR)/quagga_abw.lef $(TOP_HANDOFF_DIR)/views_check.rpt: \
+    private LAYOUT_THREADS = $(VIEW_THREADS)
+
+$(TOP_HANDOFF_DIR)/quagga_abw_%.spef: $(ECO_RES)/6_final.odb scripts/extract_spef.tcl
+	@mkdir -p $(TOP_HANDOFF_DIR) $(TOP_VIEW_LOG)
+	rm -f $@
+	$(call timer_script,scripts/extract_spef.tcl,$(TOP_VIEW_LOG)/views_spef_$*.log,\
+	    SPEF_ODB=$< SPEF_RULES=$(VIEW_RULES) SPEF_OUT=$@)
+	@test -s $@
+
+$(TOP_HANDOFF_DIR)/quagga_abw_%.sdc: $(ECO_RES)/6_final.odb $(TOP_HANDOFF_DIR)/quagga_abw_SS.spef $(ECO_TILE_LIBS) \
+                                     scripts/mode_sdc.tcl $(TOP_SDC)
+	rm -f $@
+	$(call timer_script,scripts/mode_sdc.tcl,$(TOP_VIEW_LOG)/views_sdc_$*.log,\
+	    SDC_MODE=$* SDC_LIBS="$(call top_view_libs,SS,slow)" SDC_ODB=$< \
+	    SDC_SPEF=$(TOP_HANDOFF_DIR)/quagga_abw_SS.spef SDC_FILE=$(TOP_SDC) SDC_OUT=$@)
+	@test -s $@
+
+# $(call top_views,CORNER) writes the timing view of a flow corner, and the
+# LEF with the slow one.
+define top_views
+	$(call timer_script,$(TOP_TCL)/views.tcl,$(TOP_VIEW_LOG)/views_$(1).log,\
+	    VIEWS_CORNER=$(1) VIEWS_LIBS="$(call top_view_libs,$(VIEW_CODE_$(1)),$(1))" \
+	    VIEWS_ODB=$(ECO_RES)/6_final.odb VIEWS_SPEF=$(TOP_HANDOFF_DIR)/quagga_abw_$(VIEW_CODE_$(1)).spef \
+	    VIEWS_SDC=$(TOP_SDC) VIEWS_DIR=$(TOP_HANDOFF_DIR))
+endef
+
+$(TOP_HANDOFF_DIR)/quagga_abw.lef $(TOP_HANDOFF_DIR)/quagga_abw_slow.lib &: $(TOP_VIEW_INPUTS)
+	rm -f $(TOP_HANDOFF_DIR)/quagga_abw.lef $(TOP_HANDOFF_DIR)/quagga_abw_slow.lib
+	$(call top_views,slow)
+	@test -s $(TOP_HANDOFF_DIR)/quagga_abw.lef && test -s $(TOP_HANDOFF_DIR)/quagga_abw_slow.lib
+
+$(TOP_HANDOFF_DIR)/quagga_abw_%.lib: $(TOP_VIEW_INPUTS)
+	rm -f $@
+	$(call top_views,$*)
+	@test -s $@
+
+$(TOP_HANDOFF_DIR)/views_check.rpt: $(TOP_HANDOFF_DIR)/quagga_abw.lef $(TOP_VIEW_LIBS) $(TOP_HANDOFF_DIR)/quagga_abw.def \
+                                    scripts/check_views.tcl
+	rm -f $@
+	$(call timer_script,scripts/check_views.tcl,$(TOP_VIEW_LOG)/views_check.log,\
+	    CHECK_CELL=quagga_abw CHECK_TECH_LEF=$(VIEW_TECH_LEF) CHECK_LEF=$(TOP_HANDOFF_DIR)/quagga_abw.lef \
+	    CHECK_DEF=$(TOP_HANDOFF_DIR)/quagga_abw.def CHECK_LIBS="$(TOP_VIEW_LIBS)" CHECK_CLOCKS="clk pclk" \
+	    CHECK_OBS_LAYERS="M1 M2 M3 M4 M5 M6 M7" CHECK_SUPPLY_LAYER=M9 CHECK_REPORT=$@)
+	@tail -1 $@
+
 .PHONY: all handoff-top signoff
 all: handoff-tile handoff-top
 
-handoff-top: $(TOP_HANDOFF)
+handoff-top: $(TOP_HANDOFF) $(TOP_SPEFS) $(TOP_SDCS) $(TOP_HANDOFF_DIR)/quagga_abw.lef $(TOP_VIEW_LIBS) \
+             $(TOP_HANDOFF_DIR)/views_check.rpt
+	@ls -l $(TOP_HANDOFF_DIR)
+
+# The top's timing view against the routed top at its ports, at SS in
+# mode func
+VIEW_COMPARE = $(TOP)/views_compare
+
+.PHONY: views-compare
+views-compare: private LAYOUT_THREADS = $(VIEW_THREADS)
+views-compare: $(TOP_HANDOFF_DIR)/quagga_abw_slow.lib $(TOP_HANDOFF_DIR)/quagga_abw_SS.spef scripts/compare_model.tcl
+	@mkdir -p $(VIEW_COMPARE)
+	rm -f $(VIEW_COMPARE)/compare_SS.rpt
+	$(call timer_script,scripts/compare_model.tcl,$(VIEW_COMPARE)/full_SS.log,\
+	    COMPARE_SIDE=full COMPARE_LIBS="$(call top_view_libs,SS,slow)" COMPARE_SDC=$(TOP_SDC) \
+	    COMPARE_TABLE=$(VIEW_COMPARE)/full_SS.txt COMPARE_ODB=$(ECO_RES)/6_final.odb \
+	    COMPARE_SPEF=$(TOP_HANDOFF_DIR)/quagga_abw_SS.spef)
+	$(call timer_script,scripts/compare_model.tcl,$(VIEW_COMPARE)/model_SS.log,\
+	    COMPARE_SIDE=model COMPARE_LIBS="$(call top_view_libs,SS,slow)" COMPARE_SDC=$(TOP_SDC) \
+	    COMPARE_TABLE=$(VIEW_COMPARE)/full_SS.txt COMPARE_MODEL_LIB=$(TOP_HANDOFF_DIR)/quagga_abw_slow.lib \
+	    COMPARE_CORNER=SS COMPARE_REPORT=$(VIEW_COMPARE)/compare_SS.rpt)
+	@cat $(VIEW_COMPARE)/compare_SS.rpt
 
 # Scan shift through the 64 chains of the routed top with its eight
 # tiles, and the bad cases, which must fail. SCAN_TOP_NET can name
@@ -665,13 +808,40 @@ SCAN_TOP_NET ?= $(ECO_RES)/6_final.v
 scan-shift-top: $(SCAN_TOP_NET) $(TILE_VIEWS)/quagga_tile.v
 	SCAN_TOP_NETLIST=$(SCAN_TOP_NET) SCAN_TILE_NETLIST=$(TILE_VIEWS)/quagga_tile.v scripts/scan_shift.sh top all
 
-# Both levels from their sources to GDS, the whole sign-off of each, one
-# after the other, and the project's own checks. Every step runs, and the
-# last line counts them.
-SIGNOFF_STEPS = signoff-tile signoff-top flat-timing flat-timing-bad-case \
-                scan-shift-tile scan-shift-top check-floorplan-final ci-reset bench-cases
+# Both levels from their sources to GDS, the whole sign-off of each and
+# the project's own checks. The top's layout runs beside the tile's
+# sign-off, and the checks that read both levels beside the top's
+# sign-off. Every step runs even when another fails, each with its log,
+# status and time under SIGNOFF_LOGS, and the last line counts them.
+# SIGNOFF_FLAGS passes --release or --record to both sign-off runs, and
+# RUN names the run in the flat-timing report (make signoff RUN=R030).
+SIGNOFF_FLAGS        ?=
+SIGNOFF_TILE_THREADS ?= 4
+SIGNOFF_TOP_THREADS  ?= 10
+SIGNOFF_LOGS          = $(BUILD)/signoff_logs
+
+SIGNOFF_FIRST = handoff-tile
+SIGNOFF_TILE  = signoff-tile scan-shift-tile ci-reset bench-cases
+SIGNOFF_TOP   = handoff-top
+SIGNOFF_LAST  = signoff-top
+SIGNOFF_CHECK = flat-timing flat-timing-bad-case flat-timing-report scan-shift-top check-floorplan-final
+SIGNOFF_STEPS = $(SIGNOFF_FIRST) $(SIGNOFF_TILE) $(SIGNOFF_TOP) $(SIGNOFF_LAST) $(SIGNOFF_CHECK)
+
+# $(call signoff_steps,STEPS,SETTINGS) runs steps one after the other,
+# each in a make of its own at -j 1, so that the flow never runs stages
+# side by side.
+define signoff_steps
+for step in $(1); do \
+    echo "signoff: $$step started at $$(date +%H:%M:%S)"; \
+    start=$$(date +%s); status=0; \
+    $(MAKE) -j 1 --no-print-directory $$step $(2) > $(SIGNOFF_LOGS)/$$step.log 2>&1 || status=$$?; \
+    echo "$$status $$(($$(date +%s) - start))" > $(SIGNOFF_LOGS)/$$step.status; \
+    echo "signoff: $$step $$([ $$status -eq 0 ] && echo passed || echo failed) in $$(($$(date +%s) - start)) s"; \
+done
+endef
 
 # Small pictures for the README and the run records, from the flow's own
+# pictures of the final layouts
 .PHONY: readme-picture
 readme-picture: $(TILE_REP)/6_final.png $(ECO_REP)/6_final.png
 	@mkdir -p doc/images
@@ -691,18 +861,35 @@ mutant-proofs:
 
 .PHONY: signoff-tile signoff-top
 signoff-tile: handoff-tile
-	signoff run signoff/quagga_tile.toml --out $(BUILD)/signoff/quagga_tile
+	signoff run signoff/quagga_tile.toml --out $(BUILD)/signoff/quagga_tile -j $(SIGNOFF_TILE_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: handoff-top $(ECO_TOP)/synth/quagga_abw.v
-	signoff run signoff/quagga_abw_eco.toml --out $(BUILD)/signoff/quagga_abw \
+	signoff run signoff/quagga_abw_eco.toml --out $(BUILD)/signoff/quagga_abw -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) \
 	    -D build=$(ECO) -D start=$(ECO_RES)/eco_start.def
 
-signoff: all
+signoff:
+	@test -n "$(RUN)" || { echo "signoff: RUN is not set (make signoff RUN=R030)"; exit 1; }
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@began=$$(date +%s); \
+	$(call signoff_steps,$(SIGNOFF_FIRST)); \
+	{ $(call signoff_steps,$(SIGNOFF_TILE)); } & \
+	{ $(call signoff_steps,$(SIGNOFF_TOP)); } & \
+	wait; \
+	{ $(call signoff_steps,$(SIGNOFF_LAST)); } & \
+	{ $(call signoff_steps,$(SIGNOFF_CHECK),LAYOUT_THREADS=4); } & \
+	wait; \
+	echo "signoff: all steps ended after $$(($$(date +%s) - began)) s"
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	    status=missing; seconds=-; \
+	    if [ -s $(SIGNOFF_LOGS)/$$step.status ]; then read status seconds < $(SIGNOFF_LOGS)/$$step.status || true; fi; \
+	    if [ "$$status" = 0 ]; then result=passed; passed=$$((passed + 1)); \
+	    else result=failed; failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	    printf '%-22s %-7s %6s s  exit %s\n' $$step $$result $$seconds $$status; \
+	done; \
+	for step in signoff-tile signoff-top; do \
+	    echo "$$step: $$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log 2>/dev/null | tail -n 1 || echo 'no verdict')"; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed$${failures:+ (failed:$$failures)}"; \
 	test $$failed -eq 0

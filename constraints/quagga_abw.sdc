@@ -52,7 +52,11 @@ if {$mode eq "shift"} {
 # Port environment
 # ----------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views of the top are written without the driver, which
+# would count into every arc of the view (SDC_FOR_VIEWS set).
+if {![info exists ::env(SDC_FOR_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
