@@ -1,0 +1,434 @@
+.. ======================================================================
+.. integration.rst  Quagga-ABW as a hardened macro of the chip
+.. ======================================================================
+
+=============================
+Quagga-ABW Integration
+=============================
+
+Quagga-ABW is the grouped-query attention backward engine of the training
+accelerator, delivered as a hardened macro in ASAP7 for a 900 MHz clock.
+It stands beside the matrix engine and the memory fabric, and the matrix
+engine takes its score-gradient stream for the query-gradient pass. The
+macro holds eight
+tiles (``quagga_tile``, ``u_tile0`` to ``u_tile7``) in 4 columns and
+2 rows, each with its own 256x256 SRAM, and a band along the south edge
+with the top's logic, the 256x64 L/D SRAM and the APB registers.
+
+The layout described here is the top after its ECO, which sign-off
+judged in runs R027 and R029 with the tile of run R028 (R027 to R029
+Sign-off of Both Levels, sections 1 to 3). Both levels are signed off on
+it, and each figure names the run that made it. Slacks and delays are at SS (0.63 V, 100 C)
+unless a table names another corner.
+
+1 Outline
+=========
+
+The origin is the south-west corner of the die. The table below gives
+the outline and the layers of the macro, read from the routed layout of
+R027.
+
+.. table:: Outline and layers (R027)
+
+   ==========================  ================================================
+   Item                        Value
+   ==========================  ================================================
+   die                         408.240 x 362.880 um, 148,142 um2
+   tiles                       90.720 x 136.080 um, row 0 at y = 75.600 um,
+                               row 1 at y = 222.480 um, columns at x = 6.480,
+                               108.000, 209.520 and 311.040 um
+   channels between tiles      10.8 um
+   south band                  75.60 um, L/D SRAM at (101.952, 2.160) um
+   signal routing              M2 to M7 (R029)
+   supply                      M8 and M9 straps, supply pins on M9
+   signal pins                 M4 and M6 on the west and east edges, M5 on
+                               the south edge, none on the north edge
+   ==========================  ================================================
+
+The tile positions and the band follow from the floorplan of the
+Quagga-ABW Block Specification, section 9. Every layer from M1 to M9 is
+in use across the whole outline, since M7 straps and signal wires run
+over the tiles and the M8 and M9 straps cover the die. No chip wire can
+cross the macro.
+
+2 Pins
+======
+
+2.1 Placement
+-------------
+
+The ECO keeps the pins, their order and the outline of the routed top,
+and sign-off checks that it did. The figures below are read from the
+routed layout of R027, the one that R029 signed off. The query
+and key/value streams take the west edge and the gradient and
+score-gradient streams the east edge, all within the south band. APB,
+clocks, resets and scan take the south edge east of the L/D SRAM, with
+``clk`` at the centre of that edge.
+
+Every bus lies together and in bit order. Bit 0 is at the southern end
+on the west and east edges and at the western end on the south edge. A
+bus group holds at most 256 bits on one layer,
+so ``ql_data`` is split in two. A span is the range of pin centres
+along the edge, in um from the origin, and the pitch is the distance
+between neighbouring bits.
+
+2.2 Query load, west edge
+-------------------------
+
+The table below gives the pins of the query load stream.
+
+.. table:: Query load pins (R027)
+
+   ====================  ===  =====  =====  ===================  =========
+   Port                  Dir  Width  Layer  Span along y (um)    Pitch (um)
+   ====================  ===  =====  =====  ===================  =========
+   ``ql_data[255:0]``    in   256    M4     15.756 to 40.236     0.096
+   ``ql_data[511:256]``  in   256    M6     21.776 to 54.416     0.128
+   ``ql_addr``           in   11     M6     54.544 to 55.824     0.128
+   ``ql_valid``          in   1      M6     20.752
+   ``ql_ready``          out  1      M6     20.880
+   ``ql_last``           in   1      M6     21.008
+   ====================  ===  =====  =====  ===================  =========
+
+2.3 Key and value, west edge
+----------------------------
+
+The table below gives the pins of the key/value stream.
+
+.. table:: Key/value pins (R027)
+
+   ====================  ===  =====  =====  ===================  =========
+   Port                  Dir  Width  Layer  Span along y (um)    Pitch (um)
+   ====================  ===  =====  =====  ===================  =========
+   ``kv_data``           in   256    M4     40.332 to 64.812     0.096
+   ``kv_valid``          in   1      M6     21.136
+   ``kv_ready``          out  1      M6     21.264
+   ``kv_last``           in   1      M6     21.392
+   ``kv_block_end``      in   1      M6     21.520
+   ``kv_first``          in   1      M6     21.648
+   ====================  ===  =====  =====  ===================  =========
+
+2.4 Gradient and score gradient, east edge
+------------------------------------------
+
+The table below gives the pins of the two output streams.
+
+.. table:: Gradient and score-gradient pins (R027)
+
+   ====================  ===  =====  =====  ===================  =========
+   Port                  Dir  Width  Layer  Span along y (um)    Pitch (um)
+   ====================  ===  =====  =====  ===================  =========
+   ``gr_data``           out  256    M4     35.052 to 59.532     0.096
+   ``gr_valid``          out  1      M6     48.912
+   ``gr_ready``          in   1      M6     49.040
+   ``gr_last``           out  1      M6     49.296
+   ``sg_data``           out  64     M6     53.264 to 61.328     0.128
+   ``sg_valid``          out  1      M6     48.144
+   ``sg_credit``         in   1      M6     47.760
+   ====================  ===  =====  =====  ===================  =========
+
+2.5 APB, clocks, resets and scan, south edge
+--------------------------------------------
+
+The table below gives the pins of the south edge, all on M5, from west
+to east.
+
+.. table:: South-edge pins (R027)
+
+   ====================  ===  =====  =====  ===================  =========
+   Port                  Dir  Width  Layer  Span along x (um)    Pitch (um)
+   ====================  ===  =====  =====  ===================  =========
+   ``rst_n``             in   1      M5     124.524
+   ``presetn``           in   1      M5     135.084
+   ``penable``           in   1      M5     135.180
+   ``psel``              in   1      M5     135.468
+   ``pready``            out  1      M5     137.580
+   ``pwrite``            in   1      M5     137.676
+   ``pslverr``           out  1      M5     137.772
+   ``paddr``             in   12     M5     137.868 to 138.924   0.096
+   ``pclk``              in   1      M5     143.244
+   ``pwdata``            in   32     M5     143.340 to 146.316   0.096
+   ``prdata``            out  32     M5     147.084 to 150.060   0.096
+   ``scan_in``           in   64     M5     166.188 to 172.236   0.096
+   ``scan_out``          out  64     M5     172.332 to 178.380   0.096
+   ``scan_en``           in   1      M5     179.436
+   ``clk``               in   1      M5     204.108
+   ====================  ===  =====  =====  ===================  =========
+
+3 Supply
+========
+
+3.1 Bumps and straps
+--------------------
+
+The macro is fed from supply bumps on M9 that the chip places over it.
+The table below gives the bump array that sign-off assumed in R027 and
+R029.
+
+.. table:: Supply bumps (R027, R029)
+
+   ==========================  ================================================
+   Item                        Value
+   ==========================  ================================================
+   array                       9 columns by 8 rows, 72 bumps, 36 VDD and
+                               36 VSS in a checkerboard
+   pad                         16 um square
+   pitch                       43.2 um in both directions, four M9 strap
+                               pitches
+   first column and row        centres at x = 31.32 um and y = 30.24 um
+   bump 0                      VDD, at the south-west corner of the array
+   ==========================  ================================================
+
+Each bump is moved sideways onto the nearest M9 strap of its own net,
+by less than half the pitch of that net's straps. The drop of
+section 3.2 holds for this array, so a chip bump map on another grid
+needs the analysis to be run again.
+
+The table below gives the straps of both levels. The tile's M6 straps
+are its supply pins, which the top's M7 straps reach.
+
+.. table:: Supply straps (R027)
+
+   =====  =====  ==========  ==========  ===========  ==========================
+   Level  Layer  Direction   Width (um)  Pitch (um)   Extent
+   =====  =====  ==========  ==========  ===========  ==========================
+   top    M9     vertical    1.600       10.8 a net   VDD 37 straps from
+                                                      x = 6.56 um, VSS 38 from
+                                                      x = 3.36 um, supply pins
+   top    M8     horizontal  1.600       10.8 a net   whole die
+   top    M7     vertical    0.544       10.8 a net   whole die, over the tiles
+   top    M6     horizontal  0.288       5.4 a net    band and channels
+   top    M5     vertical    0.120       5.4 a net    band and channels
+   tile   M6     horizontal  0.288       5.4 a net    whole tile, supply pins
+   tile   M5     vertical    0.120       5.4 a net    whole tile
+   =====  =====  ==========  ==========  ===========  ==========================
+
+3.2 Static IR drop
+------------------
+
+The specification allows a static drop of 3% of the supply, shared as
+0.8% in the tile and 2.2% at the top (Quagga-ABW Block Specification,
+section 9). The top's analysis runs from the bumps to the tiles' supply
+pins, where each tile is one load, and the tile's from its pins to its
+cells. The table below gives each level's share against its measured
+drop.
+
+.. table:: Static IR drop
+
+   =====  =====  ================================  ================================  ==========
+   Level  Limit  VDD                               VSS                               Run
+   =====  =====  ================================  ================================  ==========
+   tile   0.8%   0.37% (2.61 mV)                   0.36% (2.55 mV)                   R028
+   top    2.2%   1.26% (8.8 mV, at ``u_tile7``)    1.04% (7.26 mV, at ``u_tile0``)   R027, R029
+   =====  =====  ================================  ================================  ==========
+
+The sum of both levels, 1.63% on VDD and 1.40% on VSS, bounds the drop
+at any cell of a tile, against the 3% of the specification. The block
+draws 132.7 mW at TT on the workload (R027), of which each tile draws
+14.35 mW (R028).
+
+4 Clock
+=======
+
+The block has two clocks, both entering on the south edge. ``clk`` runs
+the compute side at 1.111 ns (900 MHz), and ``pclk`` the APB registers at
+10 ns, asynchronous to ``clk`` (Quagga-ABW Block Specification,
+section 8). Configuration and status cross between them by a handshake
+behind two-flop synchronizers, so the chip needs no relation between
+the two.
+
+The table below gives the delay from the ``clk`` port to the flops of
+both levels, and the spread of the port registers around their mean.
+Insertion is read from the flat timing of both levels, which times every
+flop of the tiles and of the top, clock gates and SRAMs left out.
+
+.. table:: Clock figures of clk
+
+   =======================================  ===================  ===================  ==========
+   Figure                                   SS                   FF                   Run
+   =======================================  ===================  ===================  ==========
+   insertion, port to every flop            474.2 to 566.5 ps    292.1 to 365.8 ps    R027
+   spread over all flops (at most 100 ps)   92.3 ps              73.7 ps              R027
+   mean arrival at the port registers       497.2 ps             302.1 ps             R029
+   port-register skew (at most 55.55 ps)    42.96 ps             45.86 ps             R029
+   =======================================  ===================  ===================  ==========
+
+The port-register skew is the largest distance of a port register's
+clock from the mean arrival of all 4,249 port registers on ``clk``. The
+``pclk`` registers arrive at a mean of 155.8 ps at SS, with 1.4 ps of
+skew. The clock slew at the flops is at most 51.8 ps at TT, against a
+limit of 60 ps (R029).
+
+The chip's clock tree must balance the neighbours to the specification's
+cap on insertion, 595 ps from the ``clk`` port, not to a measured figure,
+so that a later layout of the block within the cap changes nothing
+outside it. At SS the port registers are clocked 97.8 ps ahead of the
+cap (R029). This offset must be counted in the chip's timing of every
+port. It shortens the setup path of an input and the hold margin of an
+output, and lengthens the setup path of an output and the hold margin
+of an input.
+
+5 Port budgets
+==============
+
+Every stream and APB port has a flop at the boundary, and no output is
+driven combinationally from an input (Quagga-ABW Interface, section 1).
+A budget is the time outside the block, counted from the mean arrival
+of the port's clock at the block's port registers (section 4). An input
+may arrive up to its budget after that edge. An output is valid at the
+port its budget before the next edge, which leaves the budget to the
+neighbour. Sign-off times every input as driven by a
+``BUFx2_ASAP7_75t_R`` and every output into 5 fF. A neighbour with a
+weaker driver or a larger load must take the difference from its
+budget.
+
+The table below gives the budgets in mode ``func``. Hold is budgeted at
+0 ps on every port, in both directions.
+
+.. table:: Port budgets, mode func
+
+   ==============  ====================================  =====  ========  =====
+   Interface       Ports                                 Clock  Budget    Share
+   ==============  ====================================  =====  ========  =====
+   query load      ``ql_*``                              clk    0.555 ns  50%
+   key/value       ``kv_*``                              clk    0.445 ns  40%
+   gradient        ``gr_*``                              clk    0.500 ns  45%
+   score gradient  ``sg_*``                              clk    0.445 ns  40%
+   compute reset   ``rst_n``                             clk    0.556 ns  50%
+   scan on clk     ``scan_en``, ``scan_in[62:0]``,       clk    0.222 ns  20%
+                   ``scan_out[62:0]``
+   APB             ``psel``, ``penable``, ``pwrite``,    pclk   5.0 ns    50%
+                   ``paddr``, ``pwdata``, ``prdata``,
+                   ``pready``, ``pslverr``
+   APB reset       ``presetn``                           pclk   5.0 ns    50%
+   scan on pclk    ``scan_in[63]``, ``scan_out[63]``     pclk   2.0 ns    20%
+   ==============  ====================================  =====  ========  =====
+
+In mode ``shift`` both clocks run at 10 ns, every port keeps its share
+of that period, and no port has less than 20% (2.0 ns).
+
+The stream and APB budgets are the specification's, and the reset and
+scan budgets the project's own. The scan ports keep only a fifth of the
+period outside because they reach the tiles over up to 360 um inside
+the block.
+
+6 Resets
+========
+
+Both resets are synchronous and active low at the ports. The table below
+gives their paths inside the block (Quagga-ABW Block Specification,
+section 5).
+
+.. table:: Resets
+
+   ===========  =====  ================================================  =============
+   Reset        Clock  Path                                              Depth
+   ===========  =====  ================================================  =============
+   ``rst_n``    clk    edge register, top distribution register, and in  2 at the top,
+                       each tile one more register                       3 in a tile
+   ``presetn``  pclk   edge register, then the APB registers             1
+   ===========  =====  ================================================  =============
+
+At power-up both resets must be asserted together for at least four
+cycles of their own clocks. A reset asserted alone must also last at
+least four cycles of its own clock. They may be released in either
+order. While the logic behind a port is in reset, ``ql_ready``,
+``kv_ready`` and ``pready`` are low, and so are ``gr_valid`` and
+``sg_valid``.
+
+A compute reset alone (``rst_n``) clears every compute register: the
+pipeline, the bank states, both egress units, the score-gradient credit
+counter and the query block state, which returns to EMPTY. The SRAM
+contents stay, but the block must be loaded again. The compute side then
+asks the APB side for the whole register set, and the first row of the
+next block waits until it has been taken. The credit counter restarts
+at zero, so the score-gradient receiver must return its full depth after
+every compute reset. Every credit from the edge that first samples
+``rst_n`` high onwards is counted.
+
+An APB reset alone (``presetn``) returns the registers to their reset
+values, and the APB side then sends that set to the compute side. A
+block already running keeps the set that it took at its first row. The
+first row of the next block, and a row with ``kv_first`` inside a
+running block, wait until the APB side has left reset and the reset set
+has been taken.
+
+7 Scan
+======
+
+The block has 64 scan chains, six in each tile and 16 for the top's own
+flops. Each chain runs on one clock and holds at most 1,000 flops, and
+no chain ends on the first stage of a synchronizer. The table below
+gives the chains by port, with the flop counts of the routed netlists
+of R027.
+
+.. table:: Scan chains (R027)
+
+   ===========================  =====  ======  ==================================
+   Scan ports                   Clock  Chains  Flops a chain
+   ===========================  =====  ======  ==================================
+   ``[6t+5:6t]`` of tile t      clk    48      649 or 650, 3,897 in each tile
+   ``[62:48]``                  clk    15      283 or 284, the top's flops on clk
+   ``[63]``                     pclk   1       187, the top's flops on pclk
+   ===========================  =====  ======  ==================================
+
+``scan_en`` selects shift for every chain and also opens every clock
+gate through its test enable. Shift is timed with ``scan_en`` at 1 and
+both clocks at 10 ns (100 MHz). Chains 0 to 62 shift on ``clk`` and
+chain 63 on ``pclk``. A shift through all 64 chains of the routed
+netlists passes in simulation, and each of its bad cases fails (R027).
+
+8 Hand-off views
+================
+
+8.1 Views and corners
+---------------------
+
+``make handoff-top`` writes the views of the block to
+``build/quagga_abw/handoff``, and ``make handoff-tile`` those of the tile
+to ``build/quagga_tile/views``. The chip needs only the block's own. The
+tile's are given for a flat analysis, such as the flat timing of
+section 4. The table below lists them.
+
+.. table:: Hand-off views
+
+   =======  =================================  =================================
+   View     Block (``quagga_abw``)             Tile (``quagga_tile``)
+   =======  =================================  =================================
+   GDS      with the eight tiles merged        tile alone
+   LEF      abstract                           abstract
+   Liberty  SS, TT and FF                      SS, TT and FF
+   netlist  final, after the ECO               final
+   SPEF     SS, TT and FF                      SS, TT and FF
+   SDC      modes ``func`` and ``shift``       modes ``func`` and ``shift``
+   DEF      final                              final
+   =======  =================================  =================================
+
+The kit has one set of extraction rules, and sign-off read the same
+wire capacitance at every corner (209.70 pF at the top, R029, and
+32.69 pF in a tile, R028). The accuracy of the block's Liberty views against its
+netlist is given in section 8.2.
+
+8.2 Timing model accuracy
+-------------------------
+
+The comparison of the Liberty views with the netlist and its SPEF is
+made by ``make views-compare``.
+
+9 Estimates
+===========
+
+The L/D SRAM (``fakeram_256x64``) and the tiles' SRAMs
+(``fakeram7_256x256``) have typical timing views only. Every timing
+session, at SS and at FF alike, reads that one view and derates its
+delays by 10% either way, where every other cell is derated by 5%. The slacks of paths from and to an SRAM at SS and
+at FF are therefore estimates, in sign-off (R027 to R029) and in the
+flat timing (R027) alike. Because every port is registered at the
+boundary, no port path passes through an SRAM, and neither the port
+budgets of section 5 nor the arcs of the block's Liberty views rest on
+these views.
+
+The SRAMs' power is fixed at 4 mW for each 256x256 and 1.5 mW for the
+256x64, and the top counts each tile at the 14.35 mW of its own sign-off
+(R024, equal in R028), since the tile's timing views carry no power. The block's power in
+section 3.2 and the top's IR drop rest on these figures.
