@@ -587,7 +587,11 @@ ECO_TILE_LIBS     = $(foreach corner,slow typ fast,$(ECO_TILE_VIEWS)/quagga_tile
 ECO_TILE_GDS      = $(wildcard $(ECO_TILE_VIEWS)/quagga_tile.gds)
 ECO_GDS_SETTINGS  = $(if $(ECO_TILE_GDS),ADDITIONAL_GDS=$(abspath $(ECO_TILE_GDS)) GDS_ALLOW_EMPTY='fakeram.*')
 
-$(ECO_HASH)/6_1_fill: $(ECO_TILE_LIBS) FORCE
+# The routed top of this build is made first; an ECO_IN elsewhere must
+# already exist.
+ECO_IN_STAGE = $(if $(filter $(TOP_RES),$(ECO_IN)),$(TOP_RES)/6_1_fill.odb)
+
+$(ECO_HASH)/6_1_fill: $(ECO_TILE_LIBS) $(ECO_IN_STAGE) FORCE
 	$(call stamp,$@,$(ECO_IN)/6_final.odb $(ECO_IN)/6_final.sdc $(TOP_TCL)/eco.tcl $(TOP_TCL)/eco_procs.tcl \
 	    $(TOP_TCL)/floorplan_targets.tcl $(TOP_CFG) $(ECO_TILE_LIBS),$(ECO_IN) $(ECO_TILE_VIEWS) $(ECO_CLOCK_EDITS))
 
