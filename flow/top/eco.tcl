@@ -51,10 +51,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Sign-off extracts with OpenROAD, which read the late paths of R6 up to
 # 16 ps slower at SS than this session's extraction (25 ps on paths with
 # slack to spare), and hold at FF up to 4 ps tighter, both timed here.
-# The repairs aim past those gaps. Slews differed by up to 10%.
+# The repairs aim past those gaps.
+#
+# At tile inputs sign-off read slews up to 21% above this timer's on the
+# same parasitics (325 ps against 268 ps on one wb_data input, R030),
+# where at the pins of cells it read them lower. A tile input therefore
+# keeps a slew margin of 25%, other pins 15%.
 set setup_margin 20
 set hold_margin  5
 set slew_margin  15
+set tile_slew_margin 25
 
 set strong_buffer BUFx16f_ASAP7_75t_L
 
@@ -133,7 +139,7 @@ for {set round 1} {$round <= 5} {incr round} {
     puts "ECO: $sized cells resized for setup"
     eco_figures setup_$round
 
-    set slew_nets [eco_slew_nets 320 $slew_margin]
+    set slew_nets [eco_slew_nets 320 $slew_margin $tile_slew_margin]
     set leaf_copies 0
     if {$::env(ECO_CLOCK_EDITS)} {
         set leaf_copies [eco_clock_split_leaves 52.0 40.0 48]

@@ -86,19 +86,28 @@ proc eco_destroy_wires {names} {
     return $count
 }
 
-# Signal nets whose pins break the slew limit less the margin. The
-# libraries' limit is 320 ps, which the constraints leave as it is; the
-# tighter limit stands only while the violators are listed.
-proc eco_slew_nets {limit margin} {
-    set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
+# Signal nets whose pins break the slew limit less the margin, or less
+# block_margin at a pin of a hardened block. The libraries' limit is
+# 320 ps, which the constraints leave as it is; the tighter limit stands
+# only while the violators are listed.
+proc eco_slew_nets {limit margin block_margin} {
+    set tightest [expr {$limit * (1.0 - max($margin, $block_margin) / 100.0)}]
+    set cell_limit  [expr {$limit * (1.0 - $margin / 100.0)}]
+    set block_limit [expr {$limit * (1.0 - $block_margin / 100.0)}]
+    set_max_transition $tightest [current_design]
     with_output_to_variable text { report_check_types -max_slew -violators }
     set_max_transition $limit [current_design]
 
     set block [ord::get_db_block]
     set nets [dict create]
     foreach line [split $text "\n"] {
-        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} continue
-        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin slew]} continue
+        set sta_pin [get_pins -quiet $pin]
+        if {$sta_pin eq ""} continue
+        set inst [$block findInst [get_full_name [get_property $sta_pin instance]]]
+        set at_block [expr {$inst ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"}]
+        if {$slew <= ($at_block ? $block_limit : $cell_limit)} continue
+        set net [get_nets -quiet -of_objects $sta_pin]
         if {$net eq ""} continue
         set db_net [$block findNet [get_full_name $net]]
         if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
