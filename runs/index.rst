@@ -46,6 +46,8 @@ something have a record (.rst) of the name given, beside this file.
    R027  quagga_abw   sign-off      +10.3     n/a       +5.3    n/a       0      23,608   148,142 die   0bbad74  r027_signoff_both_levels
    R028  quagga_tile  sign-off      +40.6     n/a       +10.6   n/a       0      24,423   12,345 die    cd529e3  r027_signoff_both_levels
    R029  quagga_abw   sign-off      +10.3     n/a       +5.3    n/a       0      23,608   148,142 die   1e04155  r027_signoff_both_levels
+   R030  quagga_abw   ECO, checks   +10.8     n/a       +5.4    n/a       n/a    23,608   148,142 die   e0131c3  r030_eco_by_query
+   R031  quagga_abw   ECO, checks   +10.8     n/a       +5.4    n/a       n/a    23,608   148,142 die   1c81de0  r030_eco_by_query
    ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ============================
 
 Hold is the worst at FF. From R005 on, slacks are with the built clock
@@ -62,4 +64,6 @@ triple every 2 cycles. R023 gathers two top runs on earlier clock trees
 of the tile, both stopped before they ended. R025's overflow column
 counts congested gcell edges of global routing, as R015's does. R026's
 figures are those of the ECO's last form, run on the top rebuilt from a
-clean folder.
+clean folder. R030 and R031 ran sign-off's clocks, electrical and slack
+checks alone (R031 without clocks) on two forms of the ECO with no
+object named by hand; R030 failed one slew limit.
