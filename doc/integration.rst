@@ -15,10 +15,10 @@ tiles (``quagga_tile``, ``u_tile0`` to ``u_tile7``) in 4 columns and
 2 rows, each with its own 256x256 SRAM, and a band along the south edge
 with the top's logic, the 256x64 L/D SRAM and the APB registers.
 
-The layout described here is the top after its ECO, which sign-off
-judged in runs R027 and R029 with the tile of run R028 (R027 to R029
-Sign-off of Both Levels, sections 1 to 3). Both levels are signed off on
-it, and each figure names the run that made it. Slacks and delays are at SS (0.63 V, 100 C)
+The layout described here is release 1.0, the top after its ECO with
+the tile, which run R032 built from a fresh checkout and signed off at
+both levels (R032 Release 1.0 From a Clean Clone). Each figure names the
+run that made it. Slacks and delays are at SS (0.63 V, 100 C)
 unless a table names another corner.
 
 1 Outline
@@ -26,9 +26,9 @@ unless a table names another corner.
 
 The origin is the south-west corner of the die. The table below gives
 the outline and the layers of the macro, read from the routed layout of
-R027.
+R032.
 
-.. table:: Outline and layers (R027)
+.. table:: Outline and layers (R032)
 
    ==========================  ================================================
    Item                        Value
@@ -39,7 +39,7 @@ R027.
                                108.000, 209.520 and 311.040 um
    channels between tiles      10.8 um
    south band                  75.60 um, L/D SRAM at (101.952, 2.160) um
-   signal routing              M2 to M7 (R029)
+   signal routing              M2 to M7
    supply                      M8 and M9 straps, supply pins on M9
    signal pins                 M4 and M6 on the west and east edges, M5 on
                                the south edge, none on the north edge
@@ -59,7 +59,8 @@ cross the macro.
 
 The ECO keeps the pins, their order and the outline of the routed top,
 and sign-off checks that it did. The figures below are read from the
-routed layout of R027, the one that R029 signed off. The query
+routed layout of R032, whose pins equal those of every layout since
+R027. The query
 and key/value streams take the west edge and the gradient and
 score-gradient streams the east edge, all within the south band. APB,
 clocks, resets and scan take the south edge east of the L/D SRAM, with
@@ -77,7 +78,7 @@ between neighbouring bits.
 
 The table below gives the pins of the query load stream.
 
-.. table:: Query load pins (R027)
+.. table:: Query load pins (R032)
 
    ====================  ===  =====  =====  ===================  =========
    Port                  Dir  Width  Layer  Span along y (um)    Pitch (um)
@@ -95,7 +96,7 @@ The table below gives the pins of the query load stream.
 
 The table below gives the pins of the key/value stream.
 
-.. table:: Key/value pins (R027)
+.. table:: Key/value pins (R032)
 
    ====================  ===  =====  =====  ===================  =========
    Port                  Dir  Width  Layer  Span along y (um)    Pitch (um)
@@ -113,7 +114,7 @@ The table below gives the pins of the key/value stream.
 
 The table below gives the pins of the two output streams.
 
-.. table:: Gradient and score-gradient pins (R027)
+.. table:: Gradient and score-gradient pins (R032)
 
    ====================  ===  =====  =====  ===================  =========
    Port                  Dir  Width  Layer  Span along y (um)    Pitch (um)
@@ -133,7 +134,7 @@ The table below gives the pins of the two output streams.
 The table below gives the pins of the south edge, all on M5, from west
 to east.
 
-.. table:: South-edge pins (R027)
+.. table:: South-edge pins (R032)
 
    ====================  ===  =====  =====  ===================  =========
    Port                  Dir  Width  Layer  Span along x (um)    Pitch (um)
@@ -162,10 +163,9 @@ to east.
 --------------------
 
 The macro is fed from supply bumps on M9 that the chip places over it.
-The table below gives the bump array that sign-off assumed in R027 and
-R029.
+The table below gives the bump array that sign-off assumed in R032.
 
-.. table:: Supply bumps (R027, R029)
+.. table:: Supply bumps (R032)
 
    ==========================  ================================================
    Item                        Value
@@ -187,7 +187,7 @@ needs the analysis to be run again.
 The table below gives the straps of both levels. The tile's M6 straps
 are its supply pins, which the top's M7 straps reach.
 
-.. table:: Supply straps (R027)
+.. table:: Supply straps (R032)
 
    =====  =====  ==========  ==========  ===========  ==========================
    Level  Layer  Direction   Width (um)  Pitch (um)   Extent
@@ -218,14 +218,14 @@ drop.
    =====  =====  ================================  ================================  ==========
    Level  Limit  VDD                               VSS                               Run
    =====  =====  ================================  ================================  ==========
-   tile   0.8%   0.37% (2.61 mV)                   0.36% (2.55 mV)                   R028
-   top    2.2%   1.26% (8.8 mV, at ``u_tile7``)    1.04% (7.26 mV, at ``u_tile0``)   R027, R029
+   tile   0.8%   0.37% (2.61 mV)                   0.36% (2.55 mV)                   R032
+   top    2.2%   1.26% (8.8 mV, at ``u_tile7``)    1.04% (7.26 mV, at ``u_tile0``)   R032
    =====  =====  ================================  ================================  ==========
 
 The sum of both levels, 1.63% on VDD and 1.40% on VSS, bounds the drop
 at any cell of a tile, against the 3% of the specification. The block
-draws 132.7 mW at TT on the workload (R027), of which each tile draws
-14.35 mW (R028).
+draws 132.6 mW at TT on the workload, of which each tile draws
+14.35 mW (R032).
 
 4 Clock
 =======
@@ -247,23 +247,23 @@ flop of the tiles and of the top, clock gates and SRAMs left out.
    =======================================  ===================  ===================  ==========
    Figure                                   SS                   FF                   Run
    =======================================  ===================  ===================  ==========
-   insertion, port to every flop            474.2 to 566.5 ps    292.1 to 365.8 ps    R027
-   spread over all flops (at most 100 ps)   92.3 ps              73.7 ps              R027
-   mean arrival at the port registers       497.2 ps             302.1 ps             R029
-   port-register skew (at most 55.55 ps)    42.96 ps             45.86 ps             R029
+   insertion, port to every flop            474.4 to 562.8 ps    292.2 to 361.3 ps    R032
+   spread over all flops (at most 100 ps)   88.5 ps              69.1 ps              R032
+   mean arrival at the port registers       497.9 ps             302.7 ps             R032
+   port-register skew (at most 55.55 ps)    42.40 ps             42.38 ps             R032
    =======================================  ===================  ===================  ==========
 
 The port-register skew is the largest distance of a port register's
 clock from the mean arrival of all 4,249 port registers on ``clk``. The
 ``pclk`` registers arrive at a mean of 155.8 ps at SS, with 1.4 ps of
 skew. The clock slew at the flops is at most 51.8 ps at TT, against a
-limit of 60 ps (R029).
+limit of 60 ps (R032).
 
 The chip's clock tree must balance the neighbours to the specification's
 cap on insertion, 595 ps from the ``clk`` port, not to a measured figure,
 so that a later layout of the block within the cap changes nothing
-outside it. At SS the port registers are clocked 97.8 ps ahead of the
-cap (R029). This offset must be counted in the chip's timing of every
+outside it. At SS the port registers are clocked 97.1 ps ahead of the
+cap (R032). This offset must be counted in the chip's timing of every
 port. It shortens the setup path of an input and the hold margin of an
 output, and lengthens the setup path of an output and the hold margin
 of an input.
@@ -360,9 +360,9 @@ The block has 64 scan chains, six in each tile and 16 for the top's own
 flops. Each chain runs on one clock and holds at most 1,000 flops, and
 no chain ends on the first stage of a synchronizer. The table below
 gives the chains by port, with the flop counts of the routed netlists
-of R027.
+of R032.
 
-.. table:: Scan chains (R027)
+.. table:: Scan chains (R032)
 
    ===========================  =====  ======  ==================================
    Scan ports                   Clock  Chains  Flops a chain
@@ -376,7 +376,7 @@ of R027.
 gate through its test enable. Shift is timed with ``scan_en`` at 1 and
 both clocks at 10 ns (100 MHz). Chains 0 to 62 shift on ``clk`` and
 chain 63 on ``pclk``. A shift through all 64 chains of the routed
-netlists passes in simulation, and each of its bad cases fails (R027).
+netlists passes in simulation, and each of its bad cases fails (R032).
 
 8 Hand-off views
 ================
@@ -404,16 +404,57 @@ section 4. The table below lists them.
    DEF      final                              final
    =======  =================================  =================================
 
+The Liberty views are written one corner a session from the routed
+database and its SPEF, with each level's own clock tree propagated, so
+the clock pin carries the insertion delay and every port its arc to or
+from the port registers. They leave out the input driver that the
+constraints assume, and the tiles' views are loaded for the tiles. The
+LEF abstracts block every routing layer over the whole outline (M1 to
+M6 for the tile, M1 to M9 for the block) and give the supply pins as
+pins, on M6 in the tile and on M9 in the block. ``make`` reads every LEF
+back in the router and every Liberty view in the timer and stops on a
+view whose outline, pins, layers or clock pins differ from the DEF.
+
+The SDC of each mode is the project's constraints run in the timer on
+the routed level and written as plain values. Its port budgets count
+from the mean clock arrival at the port registers (section 5), so each
+``set_input_delay`` and ``set_output_delay`` names one register's clock
+pin as its reference. That file therefore serves the netlist and its
+SPEF. With the LEF and Liberty alone the chip takes the budgets of
+section 5 against the clock port, less the insertion of section 4.
+
 The kit has one set of extraction rules, and sign-off read the same
-wire capacitance at every corner (209.70 pF at the top, R029, and
-32.69 pF in a tile, R028). The accuracy of the block's Liberty views against its
+wire capacitance at every corner (209.40 pF at the top and 32.69 pF in
+a tile, R032). The accuracy of the block's Liberty views against its
 netlist is given in section 8.2.
 
 8.2 Timing model accuracy
 -------------------------
 
-The comparison of the Liberty views with the netlist and its SPEF is
-made by ``make views-compare``.
+``make views-compare`` times the block's SS Liberty view and its routed
+netlist with the SPEF of SS under the same constraints of mode ``func``,
+and compares every port that the netlist times, all but ``clk``,
+``pclk`` and the unread ``paddr[1:0]``. The table below gives the view's
+figure less the netlist's. For an input it is the latest arrival that
+setup allows and the earliest that hold allows, for an output the delay
+from the clock port.
+
+.. table:: Liberty view against the routed netlist at SS (R032)
+
+   ======================  =====  =========  =============================
+   Figure                  Ports  Mean (ps)  Largest (ps), port
+   ======================  =====  =========  =============================
+   input, setup arrival    899    -0.4       -4.2, ``ql_data[217]``
+   input, hold arrival     899    -0.3       -3.9, ``ql_data[383]``
+   output, latest delay    423    +1.1       +1.7, ``gr_data[112]``
+   output, earliest delay  423    +0.3       +0.6, ``gr_data[199]``
+   ======================  =====  =========  =============================
+
+The view is pessimistic for setup at every port by up to 4.2 ps. For
+hold it allows an input up to 3.9 ps earlier than the netlist does, and
+reads an output up to 0.6 ps later, so a chip timed on the view must
+keep 4 ps of hold margin at the block's inputs and 1 ps at its outputs.
+The comparison was run at SS only.
 
 9 Estimates
 ===========
@@ -421,14 +462,15 @@ made by ``make views-compare``.
 The L/D SRAM (``fakeram_256x64``) and the tiles' SRAMs
 (``fakeram7_256x256``) have typical timing views only. Every timing
 session, at SS and at FF alike, reads that one view and derates its
-delays by 10% either way, where every other cell is derated by 5%. The slacks of paths from and to an SRAM at SS and
-at FF are therefore estimates, in sign-off (R027 to R029) and in the
-flat timing (R027) alike. Because every port is registered at the
+delays by 10% either way, where every other cell is derated by 5%. The
+slacks of paths from and to an SRAM at SS and at FF are therefore
+estimates, in sign-off and in the flat timing of R032 alike. Because every port is registered at the
 boundary, no port path passes through an SRAM, and neither the port
 budgets of section 5 nor the arcs of the block's Liberty views rest on
 these views.
 
 The SRAMs' power is fixed at 4 mW for each 256x256 and 1.5 mW for the
 256x64, and the top counts each tile at the 14.35 mW of its own sign-off
-(R024, equal in R028), since the tile's timing views carry no power. The block's power in
-section 3.2 and the top's IR drop rest on these figures.
+(R024, equal in R032), since the tile's timing views carry no power.
+The block's power in section 3.2 and the top's IR drop rest on these
+figures.

@@ -48,6 +48,8 @@ something have a record (.rst) of the name given, beside this file.
    R029  quagga_abw   sign-off      +10.3     n/a       +5.3    n/a       0      23,608   148,142 die   1e04155  r027_signoff_both_levels
    R030  quagga_abw   ECO, checks   +10.8     n/a       +5.4    n/a       n/a    23,608   148,142 die   e0131c3  r030_eco_by_query
    R031  quagga_abw   ECO, checks   +10.8     n/a       +5.4    n/a       n/a    23,608   148,142 die   1c81de0  r030_eco_by_query
+   R032  quagga_tile  sign-off      +40.6     n/a       +10.6   n/a       0      24,423   12,345 die    1c81de0  r032_release
+   R032  quagga_abw   sign-off      +10.8     n/a       +5.4    n/a       0      23,608   148,142 die   1c81de0  r032_release
    ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ============================
 
 Hold is the worst at FF. From R005 on, slacks are with the built clock
@@ -66,4 +68,6 @@ counts congested gcell edges of global routing, as R015's does. R026's
 figures are those of the ECO's last form, run on the top rebuilt from a
 clean folder. R030 and R031 ran sign-off's clocks, electrical and slack
 checks alone (R031 without clocks) on two forms of the ECO with no
-object named by hand; R030 failed one slew limit.
+object named by hand; R030 failed one slew limit. R032 is release 1.0:
+one ``make signoff`` from a fresh checkout, with the sign-off of both
+levels at its release bars.
