@@ -112,7 +112,9 @@ change. A run is named by its plusargs.
                                  both streams blocked together, and dense rows
    ``test=block_change``         loads in any order, a late block-end row with
                                  the next load waiting, loads offered -3 to +3
-                                 cycles from ``kv_last``, a source running ahead
+                                 cycles from ``kv_last``, a source running ahead,
+                                 and key rows of odd rows held back 0 to 48
+                                 cycles into the drain of the row two before
    ``test=gr_hold``              ``gr_ready`` low for more than a key row
    ``test=credit_write``         credit stalls that begin while partial beats
                                  arrive back to back
