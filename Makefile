@@ -302,6 +302,11 @@ define check_bad_case
 	@echo "check-floorplan: $(1) fails as it should"
 endef
 
+# The same on the routed tile's final DEF
+.PHONY: check-floorplan-tile-final
+check-floorplan-tile-final: $(TILE_RES)/6_final.gds
+	$(MAKE) --no-print-directory check-floorplan-tile CHECK_STAGE=6_final
+
 # The check must fail on a pin on the north edge and on a net routed
 # above the top layer.
 .PHONY: check-floorplan-bad-case
@@ -828,7 +833,8 @@ SIGNOFF_FIRST = handoff-tile
 SIGNOFF_TILE  = signoff-tile scan-shift-tile ci-reset bench-cases
 SIGNOFF_TOP   = handoff-top
 SIGNOFF_LAST  = signoff-top
-SIGNOFF_CHECK = flat-timing flat-timing-bad-case flat-timing-report scan-shift-top check-floorplan-final
+SIGNOFF_CHECK = flat-timing flat-timing-bad-case flat-timing-report scan-shift-top check-floorplan-final \
+                check-floorplan-tile-final check-floorplan-bad-case check-floorplan-top-bad-case
 SIGNOFF_STEPS = $(SIGNOFF_FIRST) $(SIGNOFF_TILE) $(SIGNOFF_TOP) $(SIGNOFF_LAST) $(SIGNOFF_CHECK)
 
 # $(call signoff_steps,STEPS,SETTINGS) runs steps one after the other,
