@@ -175,6 +175,7 @@ after the last credit has been used.
 ===========
 
 The APB port decodes paddr[11:0] as a byte address. paddr[1:0] are ignored.
+The registers are listed in the table below.
 
 .. table:: Register map
 
@@ -187,10 +188,23 @@ The APB port decodes paddr[11:0] as a byte address. paddr[1:0] are ignored.
    0x00C    Q_BASE       RW      0x00000000    [15:0] query base position
    0x010    K_BASE       RW      0x00000000    [15:0] key base position
    0x014    STATUS       RO      0x00000000    see below
+   0x018    WINDOW       RW      0x00000000    [15:0] W, window length in key
+                                               positions, 0 for no window
    =======  ===========  ======  ============  ================================
 
-Unused bits read as 0 and ignore writes. An access to any other offset, or a
-write to STATUS, completes with ``pslverr`` = 1, changes nothing and reads 0.
+WINDOW exists from release 1.1. Release 1.0 has no WINDOW register, and
+there offset 0x018 is an error offset.
+
+Unused bits read as 0 and ignore writes. An access to offset 0x01C or above,
+or a write to STATUS, completes with ``pslverr`` = 1, changes nothing and
+reads 0.
+
+CONTROL holds only MASK_EN. Its reserved bits [31:1] ignore writes, so
+software may write any value to them. There is no window enable bit, and
+W = 0 turns the window off. W sets the sliding-window mask of the
+specification, section 2.7, which is applied together with the causal mask.
+
+STATUS reports the state of the compute side, as the table below shows.
 
 .. table:: STATUS
 
@@ -206,11 +220,11 @@ write to STATUS, completes with ``pslverr`` = 1, changes nothing and reads 0.
                                   since the compute reset, modulo 2^16
    =======  ====================  ==============================================
 
-A read of CONTROL, SCALE_C, SCALE_G, Q_BASE or K_BASE returns the APB side's
-value and completes after two wait states. A write, and a read of STATUS,
-completes once the compute side has taken the set or returned its status,
-which takes a number of ``pclk`` cycles that depends on the clock ratio
-(about 6). While the compute domain is in reset, a write or STATUS read
+A read of CONTROL, SCALE_C, SCALE_G, Q_BASE, K_BASE or WINDOW returns the
+APB side's value and completes after two wait states. A write, and a read of
+STATUS, completes once the compute side has taken the set or returned its
+status, which takes a number of ``pclk`` cycles that depends on the clock
+ratio (about 6). While the compute domain is in reset, a write or STATUS read
 waits until it leaves reset.
 
 4 Key rows, blocks and configuration
@@ -224,45 +238,80 @@ taken as if it did and PROTOCOL_ERROR is set. A ``kv_first`` row inside a
 block restarts the key index and takes the configuration, and the block
 continues.
 
+The configuration set is CONTROL, SCALE_C, SCALE_G, Q_BASE, K_BASE and
+WINDOW, and the window length W is taken together with the rest of it.
 Configuration written over APB is applied at the next row that starts a block
-or carries ``kv_first``, never within a running block. The scales and
-positions in use by rows already started stay as they were.
+or carries ``kv_first``, never within a running block. The set in use by rows
+already started, W included, stays as it was.
 
 5 Requests that meet
 ====================
 
 The table gives the outcome wherever two requests can meet on one address or
-resource.
+resource. The first cycle after a reset is the cycle that begins at the edge
+that first samples the reset input high. An APB transfer falls in that cycle
+when its setup phase does.
 
 .. table:: Outcomes of meeting requests
 
-   =============================================  ==================================================
-   Case                                           Outcome
-   =============================================  ==================================================
-   load beat while the block is LOADED            ``ql_ready`` stays low until the block-end row has
-                                                  done its last read, however late that row is
-   key row while the block is EMPTY               the row's beats may be written to the tiles, but
-                                                  the row starts only after the last load write
-   load beat and key/value beat in one cycle      both are accepted. The write bus takes a waiting
-                                                  key/value word first. Neither changes the other's
-                                                  result, since they write different storage
-   ``kv_last`` and the first load beat together   as above: the load waits for the block-end row's
-                                                  reads, in either order of arrival
-   load writes the same row twice                 the last write wins
-   partial beat for a bank still in use           the beat waits in the port register with
-                                                  ``kv_ready`` low until the bank is free
-   APB write while a block runs                   the block keeps its set. The next block-start or
-                                                  ``kv_first`` row takes the new set
-   APB write and a block-start row together       the row takes the set that was last taken by the
-                                                  compute side before its start. The order is free
-                                                  within the synchronizer delay
-   two APB writes                                 APB allows one transfer at a time, so they are
-                                                  taken in order
-   compute reset during traffic                   beats in flight are dropped, the block returns to
-                                                  EMPTY and must be loaded again, the credit counter
-                                                  is zero, the set is sent again
-   APB reset during traffic                       the running block is unaffected. The next block
-                                                  waits for the reset set to be taken
-   ``sg_credit`` during the compute reset         ignored. From the edge that first samples
-                                                  ``rst_n`` high it is counted
-   =============================================  ==================================================
+   ==================================================  ==================================================
+   Case                                                Outcome
+   ==================================================  ==================================================
+   load beat while the block is LOADED                 ``ql_ready`` stays low until the block-end row has
+                                                       done its last read, however late that row is
+   key row while the block is EMPTY                    the row's beats may be written to the tiles, but
+                                                       the row starts only after the last load write
+   load beat and key/value beat in one cycle           both are accepted. The write bus takes a waiting
+                                                       key/value word first. Neither changes the other's
+                                                       result, since they write different storage
+   ``kv_last`` and the first load beat together        as above: the load waits for the block-end row's
+                                                       reads, in either order of arrival
+   load writes the same row twice                      the last write wins
+   partial beat for a bank still in use                the beat waits in the port register with
+                                                       ``kv_ready`` low until the bank is free
+   APB write while a block runs                        the block keeps its set. The next block-start or
+                                                       ``kv_first`` row takes the new set
+   APB write and a block-start row together            the row takes the set that was last taken by the
+                                                       compute side before its start. The order is free
+                                                       within the synchronizer delay
+   WINDOW write while a block runs                     every row of the block that starts after the write
+                                                       still uses the active W. The next block-start or
+                                                       ``kv_first`` row takes the new W
+   WINDOW write and a block-start row together         as for the other registers, the row takes the W of
+                                                       the set last taken by the compute side before its
+                                                       start, old or new. The order is free within the
+                                                       synchronizer delay
+   two APB writes                                      APB allows one transfer at a time, so they are
+                                                       taken in order
+   compute reset during traffic                        beats in flight are dropped, the block returns to
+                                                       EMPTY and must be loaded again, the credit counter
+                                                       is zero, the set is sent again
+   compute reset with a window active                  as above. The pending and active W are cleared to
+                                                       0, and WINDOW keeps its value. The APB side sends
+                                                       its set again, and the next block-start row waits
+                                                       until that set is taken and then uses the W held
+                                                       in WINDOW
+   APB reset during traffic                            the running block is unaffected. The next block
+                                                       waits for the reset set to be taken
+   APB reset with a window active                      WINDOW is cleared to 0 and the APB side sends its
+                                                       reset set. The running block keeps its active W
+                                                       until the next block-start or ``kv_first`` row,
+                                                       which waits until the reset set is taken and then
+                                                       runs with W = 0, unless WINDOW has been written
+                                                       again and that set taken before the row starts
+   ``sg_credit`` during the compute reset              ignored. From the edge that first samples
+                                                       ``rst_n`` high it is counted
+   APB transfer in the first cycle after ``presetn``   completes as at any other time. A read of a
+                                                       configuration register returns its reset value
+                                                       (WINDOW reads 0), and a write completes once the
+                                                       compute side has taken a set that holds it
+   APB transfer in the first cycle after ``rst_n``     completes as at any other time. A write or STATUS
+                                                       read completes once the compute side, out of
+                                                       reset, has taken the set or returned its status
+   stream beat in the first cycle after ``rst_n``      transfers once ``ready`` rises after the compute
+                                                       logic has left reset, and is then handled as at
+                                                       any other time
+   stream beat in the first cycle after ``presetn``    accepted as at any other time. A row that starts a
+                                                       block or carries ``kv_first`` waits until the
+                                                       reset set is taken
+   ==================================================  ==================================================

@@ -188,7 +188,51 @@ steps 1 to 7 gave, NaN included.
 The query position of SRAM row r is qpos = Q_BASE + r[7:3], and the key
 position of key row j is kpos = K_BASE + j', where j' counts key rows from 0
 at the last row that carried ``kv_first``. Both sums are 16 bits and wrap.
-The pair is masked when CONTROL.MASK_EN is 1 and kpos > qpos (unsigned).
+A pair is masked when either of the two rules below holds. W is WINDOW[15:0].
+
+.. table:: Mask rules
+
+   ======  ==========================================================
+   Rule    Pair masked when
+   ======  ==========================================================
+   causal  CONTROL.MASK_EN = 1 and kpos > qpos (unsigned)
+   window  W > 0 and (qpos - kpos) mod 2^16 >= W
+   ======  ==========================================================
+
+W = 0 turns the window off, so that only the causal rule applies, as in
+release 1.0. With W > 0 the window rule leaves exactly the W key positions
+qpos - W + 1 to qpos (mod 2^16) unmasked. Because the difference is taken
+modulo 2^16, this range wraps past zero when qpos < W - 1, and the causal
+rule then also masks the wrapped positions, which lie above qpos. For
+example, qpos = 1 and kpos = 2^16 - 1 are 2 apart, so the window keeps the
+pair for W >= 3 while MASK_EN = 1 masks it.
+
+Note that the window masks later key positions even without the causal
+rule. A position kpos = qpos + d (mod 2^16, 1 <= d < 2^16) lies at a
+difference of 2^16 - d and is masked whenever d <= 2^16 - W. With
+MASK_EN = 0 and W > 0, kpos = qpos + 1 is therefore always masked, and
+W = 2^16 - 1 is the only value that masks no other position. The table
+below gives the key positions left unmasked for a query at qpos.
+
+.. table:: Unmasked key positions
+
+   ==============  =======  ================================================
+   W               MASK_EN  Key positions left unmasked
+   ==============  =======  ================================================
+   0               0        all
+   0               1        0 to qpos
+   1               0 or 1   qpos only
+   2 to 2^16 - 1   0        qpos - W + 1 to qpos, mod 2^16
+   2 to 2^16 - 1   1        max(0, qpos - W + 1) to qpos
+   2^16 - 1        0        all but (qpos + 1) mod 2^16
+   2^16 - 1        1        0 to qpos, except that qpos = 2^16 - 1 also
+                            loses kpos = 0
+   ==============  =======  ================================================
+
+A pair masked by either rule gives P = dS = +0 at step 8 of section 2.6.
+Both rules are evaluated in the scheduler with the active set of the
+triple's own row, and the mask reaches the softmax for step 8 at the same
+point of the pipeline with or without a window.
 
 2.8 Accumulation
 ----------------
@@ -244,7 +288,11 @@ back.
    query ingress           load beats to tile SRAM words and to the L/D SRAM
    key/value ingress       24 beats a key row onto the tile write bus
    write bus               one 256-bit word to one or two tiles a cycle
-   scheduler               256 triples a key row, phase A and phase B reads
+   scheduler               256 triples a key row, phase A and phase B reads,
+                           the active set with its W, and the window compare
+                           beside the causal compare of section 2.7
+   configuration receiver  the pending set with its W, and the status word,
+                           in the ``clk`` domain
    L/D SRAM                256x64, L_r and D_r of each query row
    reduction               one fixed FP32 tree, s then dp, every cycle
    softmax                 steps 1 to 8 of section 2.6
@@ -252,7 +300,8 @@ back.
    score-gradient egress   four dS a beat, credit counter, output buffer
    gradient egress         16 beats a key row from the tiles' drain ports
    stall                   one register fed by score-gradient back-pressure
-   APB registers           configuration and status in the ``pclk`` domain
+   APB registers           CONTROL, SCALE_C, SCALE_G, Q_BASE, K_BASE and
+                           WINDOW, and the status read, in the ``pclk`` domain
    reset pipelines         edge registers and distribution stages
    ======================  ==================================================
 
@@ -438,17 +487,21 @@ Both resets are synchronous and active low at the ports.
 
 A compute reset alone clears every compute register: the pipeline, the banks'
 states, both egress units, the credit counter and the query block state,
-which returns to EMPTY. SRAM contents stay, but the block must be loaded
-again. The compute side then asks the APB side for the whole register set,
-and the first row of the next block waits until it has been taken. The
-score-gradient credit counter resets to zero, and the receiver returns its
-depth after the reset. ``sg_credit`` passes through as many unreset delay
-stages as the counter's reset passes, so every credit from the edge that
-first samples ``rst_n`` high onwards is counted (design review, S-4).
+which returns to EMPTY. The pending and active sets return to their reset
+values, so W is 0 on the compute side, while WINDOW keeps its value. SRAM
+contents stay, but the block must be loaded again. The compute side then
+asks the APB side for the whole register set, and the first row of the next
+block waits until it has been taken, so that row runs with the W held in
+WINDOW. The score-gradient credit counter resets to zero, and the receiver
+returns its depth after the reset. ``sg_credit`` passes through as many
+unreset delay stages as the counter's reset passes, so every credit from the
+edge that first samples ``rst_n`` high onwards is counted (design review,
+S-4).
 
-An APB reset alone returns the registers to their reset values, and the APB
-side then sends that whole set to the compute side. A block already running
-keeps the values it took at its first row. The first row of the next block
+An APB reset alone returns the registers to their reset values (WINDOW to
+0), and the APB side then sends that whole set to the compute side. A block
+already running keeps the values it took at its first row or last
+``kv_first`` row, its active W included. The first row of the next block
 waits until the APB side has left reset and its set has been taken, so no
 block runs with a set that software can no longer read back (design review,
 S-5). A row with ``kv_first`` inside a running block, which also takes a
@@ -468,8 +521,8 @@ While the logic behind a port is in reset the port accepts nothing:
 
 Configuration crosses from ``pclk`` to ``clk`` by a four-phase
 request/acknowledge handshake with two-flop synchronizers behind a wrapper.
-The APB side holds the whole set (CONTROL, SCALE_C, SCALE_G, Q_BASE, K_BASE)
-stable while its request is high. The compute side copies it into its
+The APB side holds the whole set (CONTROL, SCALE_C, SCALE_G, Q_BASE, K_BASE,
+WINDOW) stable while its request is high. The compute side copies it into its
 pending set when the synchronized request rises, and raises its acknowledge.
 A status read uses the same handshake, and the compute side holds its status
 word stable while its acknowledge is high.
@@ -479,7 +532,9 @@ whenever the compute side signals, through a synchronizer, that it holds no
 set. An APB write completes only once its set has been taken. The compute
 side copies the pending set into the active set at the start of each row
 that carries ``kv_first`` (or follows a block end or reset), never in the
-middle of a block (DR-4). No combinational path crosses between the domains.
+middle of a block (DR-4). A WINDOW write during a block therefore takes
+effect at the next such row, as a write of any other register does. No
+combinational path crosses between the domains.
 
 7 Tile interface
 ================
