@@ -783,7 +783,7 @@ $(TOP_HANDOFF_DIR)/views_check.rpt: $(TOP_HANDOFF_DIR)/quagga_abw.lef $(TOP_VIEW
 	@tail -1 $@
 
 .PHONY: all handoff-top signoff
-all: handoff-tile handoff-top
+all: handoff-tile handoff-top handoff-window
 
 handoff-top: $(TOP_HANDOFF) $(TOP_SPEFS) $(TOP_SDCS) $(TOP_HANDOFF_DIR)/quagga_abw.lef $(TOP_VIEW_LIBS) \
              $(TOP_HANDOFF_DIR)/views_check.rpt
@@ -817,10 +817,11 @@ SCAN_TOP_NET ?= $(ECO_RES)/6_final.v
 scan-shift-top: $(SCAN_TOP_NET) $(TILE_VIEWS)/quagga_tile.v
 	SCAN_TOP_NETLIST=$(SCAN_TOP_NET) SCAN_TILE_NETLIST=$(TILE_VIEWS)/quagga_tile.v scripts/scan_shift.sh top all
 
-# Both levels from their sources to GDS, the whole sign-off of each and
-# the project's own checks. The top's layout runs beside the tile's
-# sign-off, and the checks that read both levels beside the top's
-# sign-off. Every step runs even when another fails, each with its log,
+# Both levels of release 1.1 from their sources to GDS, the top through
+# its timing ECO and the window ECO, the whole sign-off of the tile and of
+# the final top, and the project's own checks. The top's layout runs
+# beside the tile's sign-off, and the checks that read both levels beside
+# the top's sign-off. Every step runs even when another fails, each with its log,
 # status and time under SIGNOFF_LOGS, and the last line counts them.
 # SIGNOFF_FLAGS passes --release or --record to both sign-off runs, and
 # RUN names the run in the flat-timing report (make signoff RUN=R030).
@@ -831,10 +832,11 @@ SIGNOFF_LOGS          = $(BUILD)/signoff_logs
 
 SIGNOFF_FIRST = handoff-tile
 SIGNOFF_TILE  = signoff-tile scan-shift-tile ci-reset bench-cases
-SIGNOFF_TOP   = handoff-top
-SIGNOFF_LAST  = signoff-top
-SIGNOFF_CHECK = flat-timing flat-timing-bad-case flat-timing-report scan-shift-top check-floorplan-final \
-                check-floorplan-tile-final check-floorplan-bad-case check-floorplan-top-bad-case
+SIGNOFF_TOP   = handoff-top handoff-window
+SIGNOFF_LAST  = signoff-window
+SIGNOFF_CHECK = flat-timing-window flat-timing-window-bad-case flat-timing-report-window scan-shift-window \
+                check-floorplan-window check-floorplan-tile-final check-floorplan-bad-case \
+                check-floorplan-top-bad-case views-compare-window window-reset-check window-bench-cases
 SIGNOFF_STEPS = $(SIGNOFF_FIRST) $(SIGNOFF_TILE) $(SIGNOFF_TOP) $(SIGNOFF_LAST) $(SIGNOFF_CHECK)
 
 # $(call signoff_steps,STEPS,SETTINGS) runs steps one after the other,
@@ -898,11 +900,15 @@ signoff:
 	    else result=failed; failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	    printf '%-22s %-7s %6s s  exit %s\n' $$step $$result $$seconds $$status; \
 	done; \
-	for step in signoff-tile signoff-top; do \
+	for step in signoff-tile signoff-window; do \
 	    echo "$$step: $$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log 2>/dev/null | tail -n 1 || echo 'no verdict')"; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed$${failures:+ (failed:$$failures)}"; \
 	test $$failed -eq 0
+
+# Release 1.1: the window ECO on the released top, its hand-off, checks
+# and sign-off
+include eco/window.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -924,38 +930,40 @@ CI_CORES ?= 15
 CI_JOBS  ?= 4
 
 .PHONY: ci ci-bench-tile ci-bench-top ci-mutants-tile ci-mutants-top ci-coverage-tile ci-coverage-top \
-        ci-early-tile ci-early-top ci-reset
+        ci-early-tile ci-early-top ci-reset ci-reset-window
 ci-bench-tile:
 	signoff run signoff/quagga_tile.toml --only lock,design,bench -j $(call ci_threads,$@) --out $(CI_OUT)/tile_bench
 
-ci-bench-top:
-	signoff run signoff/quagga_abw.toml --only lock,design,bench -j $(call ci_threads,$@) --out $(CI_OUT)/top_bench
+ci-bench-top: $(WIN_SRC)/applied
+	signoff run signoff/quagga_abw_window.toml --only lock,design,bench -j $(call ci_threads,$@) --out $(CI_OUT)/top_bench
 
 ci-mutants-tile:
 	signoff run signoff/quagga_tile.toml --only mutants -j $(call ci_threads,$@) --out $(CI_OUT)/tile_mutants
 
-ci-mutants-top:
-	signoff run signoff/quagga_abw.toml --only mutants -j $(call ci_threads,$@) --out $(CI_OUT)/top_mutants
+ci-mutants-top: $(WIN_SRC)/applied
+	signoff run signoff/quagga_abw_window.toml --only mutants -j $(call ci_threads,$@) --out $(CI_OUT)/top_mutants
 
 ci-coverage-tile:
 	signoff run signoff/quagga_tile.toml --only coverage -j $(call ci_threads,$@) --out $(CI_OUT)/tile_coverage
 
-ci-coverage-top:
-	signoff run signoff/quagga_abw.toml --only coverage -j $(call ci_threads,$@) --out $(CI_OUT)/top_coverage
+ci-coverage-top: $(WIN_SRC)/applied
+	signoff run signoff/quagga_abw_window.toml --only coverage -j $(call ci_threads,$@) --out $(CI_OUT)/top_coverage
 
 ci-early-tile: $(TILE_RES)/3_3_place_gp.odb
 	signoff run signoff/quagga_tile.toml --early $(TILE_RES)/3_3_place_gp.def -j $(call ci_threads,$@) \
 	    --out $(CI_OUT)/tile_early
 
-ci-early-top: $(TOP_SYN_NET)
-	signoff run signoff/quagga_abw.toml --early $(TOP_SYN_NET) -j $(call ci_threads,$@) --out $(CI_OUT)/top_early
+ci-early-top: $(WIN_SYN_NET)
+	signoff run signoff/quagga_abw_window.toml --early $(WIN_SYN_NET) -j $(call ci_threads,$@) --out $(CI_OUT)/top_early
 
 ci-reset:
 	scripts/reset_xcheck.sh all
 
+ci-reset-window: window-reset-check
+
 # The longest steps come first, since make starts them in this order.
 CI_STEPS = ci-mutants-top ci-mutants-tile ci-flow ci-early-tile ci-early-top \
-           ci-coverage-top ci-coverage-tile ci-bench-top ci-bench-tile ci-reset
+           ci-coverage-top ci-coverage-tile ci-bench-top ci-bench-tile ci-reset-window
 
 # Steps that read another's results run after it in the same job. Make
 # would start a step that waits on a prerequisite only after all others.
