@@ -11,8 +11,9 @@ Quagga-ABW Design Review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second review of the plan added
-cases S-1 to S-5, and a review of the move to sixteen lanes and a 2-cycle
-slot added RA-1 to RA-3. Each finding below was shown by a failing case, and each
+cases S-1 to S-5, a review of the move to sixteen lanes and a 2-cycle
+slot added RA-1 to RA-3, and a review of the sliding-window mask of
+release 1.1 added RB-1 to RB-5. Each finding below was shown by a failing case, and each
 row names the fix and the test or run that covers it. Bench runs are named by
 their plusargs and are listed in section 2.
 
@@ -90,6 +91,23 @@ their plusargs and are listed in section 2.
    RA-3   minor     a supply grid sized for the tiles'        bumps and straps sized for the whole        top sign-off, ir (R027)
                     doubled power alone misses the top's      block's current, about 200 mW
                     IR limit
+   RB-1   serious   a window enable bit in CONTROL turns a    no enable bit: W = 0 at the new offset      1.1 ``test=apb_regs`` (CONTROL written
+                    1.0 write with random reserved bits       0x018 means no window, and CONTROL's        with random reserved bits, CONTROL and
+                    into a window of 0 that masks every pair  reserved bits stay ignored                  WINDOW read back); W = 0 in
+                                                                                                          ``test=workload``, ``test=gr_hold``,
+                                                                                                          ``test=credit_write``
+   RB-2   serious   a 1.1 configuration that includes the     ``signoff/quagga_abw_window.toml``          1.1 sign-off: rtl, equiv, bench, mutants,
+                    top's fixes the 1.0 RTL and bench         includes the locked limits, names           coverage of the patched copy
+                                                              ``designs/quagga_abw_window.json`` and
+                                                              restates the rest
+   RB-3   serious   new flops on one chain invert and         the ECO stitches the chains again: new      ``make scan-shift-window`` (every chain),
+                    unbalance it                              flops where they add the least wire,        ``make check-floorplan-window``
+                                                              equal counts, end cells by parity
+   RB-4   minor     the crossing list omits WINDOW            ``u_apb_regs.window`` joins the qualified   1.1 sign-off, crossings
+                                                              set registers
+   RB-5   minor     a row constant loaded a cycle after the   no row constant: the compare is formed      1.1 ``test=stalls`` (W = 12 and a stalled
+                    take loses its pulse under a stall        from the active set in the take cycle, and  row start with W = 6);
+                                                              has two ``clk`` periods                     ``a_record_two_cycles``
    =====  ========  ========================================  ==========================================  ==========================================
 
 2 Tests and runs named above
@@ -131,6 +149,43 @@ change. A run is named by its plusargs.
                                  over several blocks (N = 1, 2, 3), with a
                                  compute reset on even seeds
    ============================  ==============================================
+
+Release 1.1 runs the same twelve runs from the patched bench
+(``eco/window_bench.patch``), which adds the window cases below to them.
+Runs named "1.1" in the findings table are these.
+
+.. table:: Window cases of release 1.1
+
+   ============================  ==============================================
+   Run                           Window cases
+   ============================  ==============================================
+   ``test=apb_regs``             WINDOW reset value, read-back with random upper
+                                 bits, error offsets from 0x01C, CONTROL
+                                 written with random reserved bits, WINDOW
+                                 written alone inside a block
+   ``test=corners``              W = 1, 31, 32, 2^15 and 2^16 - 1, three of them
+                                 with MASK_EN = 0, and qpos and kpos wrapping
+   ``test=block_change``         a window change between blocks and at a
+                                 ``kv_first`` row inside a block, and sixteen
+                                 WINDOW writes racing a block-start row, which
+                                 must show both outcomes
+   ``test=stalls``               every stall pattern with W = 12, and rows whose
+                                 start a stall holds with W = 6, MASK_EN = 0
+   ``test=compute_reset``        W = 6 through every reset, a reset in mid-row,
+                                 and a WINDOW write in the first cycle after it
+   ``test=apb_reset``            a running block keeps its W through
+                                 ``presetn``, the next one runs with W = 0, and a
+                                 WINDOW write in the first ``pclk`` cycle after it
+   ``test=random,seed=N``        random W, 0 in a quarter of the sets, redrawn
+                                 at the change of set within a block
+   ============================  ==============================================
+
+Two changes of the window logic pass every run, because the pins cannot
+show them: a pending W that a compute reset does not clear, since every
+block after that reset waits for a new set, and a compute side that
+reads W from the APB side without the handshake, which moves only the
+timing of a race that is free anyway. The second concerns the structure
+of the crossing, which no bench run can see.
 
 Dense rows have no zero operand, and neighbouring rows differ in every
 lane, so an operand of the wrong row or a lost or doubled accumulator

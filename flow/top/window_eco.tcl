@@ -195,33 +195,34 @@ foreach entry $patch_named {
 }
 
 # Scan enables from the nearest released cell of the same kind
-proc window_nearest_pin {inst pattern pin} {
+proc window_nearest_inst {inst pattern} {
     lassign [$inst getLocation] x y
     set best ""
     set best_distance 0
     foreach other [[ord::get_db_block] getInsts] {
         if {$other eq $inst || ![string match $pattern [[$other getMaster] getName]]} continue
-        if {[string match window_eco* [$other getName]]} continue
-        set iterm [$other findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        if {[string match window_eco* [$other getName]] || ![dict exists $::before [$other getName]]} continue
         lassign [$other getLocation] other_x other_y
         set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best [$iterm getNet]
+            set best $other
             set best_distance $distance
         }
     }
+    if {$best eq ""} { error "window ECO: no released $pattern cell near [$inst getName]" }
     return $best
 }
 
-set released [dict keys $before]
+# A new clock gate also takes the size of the released gate nearest to
+# it, since synthesis gives the smallest and the tree builder never saw it.
 foreach entry $patch_named {
     set inst [window_find_inst [lindex $entry 0]]
-    set pattern [expr {[window_is_clock_gate $inst] ? "ICG*" : "SDF*"}]
-    set scan_enable [window_nearest_pin $inst $pattern SE]
-    if {$scan_enable eq ""} { error "window ECO: no scan enable near [$inst getName]" }
-    [$inst findITerm SE] connect $scan_enable
-    if {![window_is_clock_gate $inst]} {
+    set gate [window_is_clock_gate $inst]
+    set sibling [window_nearest_inst $inst [expr {$gate ? "ICG*" : "SDF*"}]]
+    [$inst findITerm SE] connect [[$sibling findITerm SE] getNet]
+    if {$gate} {
+        $inst swapMaster [$sibling getMaster]
+    } else {
         [$inst findITerm SI] connect [[$inst findITerm QN] getNet]
     }
 }
