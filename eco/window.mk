@@ -203,26 +203,28 @@ handoff-window: $(WIN_HANDOFF) $(WIN_SPEFS) $(WIN_SDCS) $(WIN_HANDOFF_DIR)/quagg
 # The timing view against the routed top at its ports, at SS and FF
 WIN_COMPARE = $(WIN_TOP)/views_compare
 
+# $(call window_compare,CORNER,LIBERTY_CORNER) times the routed top and
+# its timing view at one corner and compares them at the ports.
+define window_compare
+	$(call timer_script,scripts/compare_model.tcl,$(WIN_COMPARE)/full_$(1).log,\
+	    COMPARE_SIDE=full COMPARE_LIBS="$(call top_view_libs,$(1),$(2))" COMPARE_SDC=$(WIN_FULL_SDC) \
+	    COMPARE_TABLE=$(WIN_COMPARE)/full_$(1).txt COMPARE_ODB=$(WIN_RES)/6_final.odb \
+	    COMPARE_SPEF=$(WIN_HANDOFF_DIR)/quagga_abw_$(1).spef)
+	$(call timer_script,scripts/compare_model.tcl,$(WIN_COMPARE)/model_$(1).log,\
+	    COMPARE_SIDE=model COMPARE_LIBS="$(call top_view_libs,$(1),$(2))" COMPARE_SDC=$(WIN_FULL_SDC) \
+	    COMPARE_TABLE=$(WIN_COMPARE)/full_$(1).txt COMPARE_MODEL_LIB=$(WIN_HANDOFF_DIR)/quagga_abw_$(2).lib \
+	    COMPARE_CORNER=$(1) COMPARE_REPORT=$(WIN_COMPARE)/compare_$(1).rpt)
+endef
+
 .PHONY: views-compare-window
 views-compare-window: private LAYOUT_THREADS = $(VIEW_THREADS)
 views-compare-window: $(WIN_VIEW_LIBS) $(WIN_SPEFS) scripts/compare_model.tcl
 	@mkdir -p $(WIN_COMPARE)
 	rm -f $(WIN_COMPARE)/compare_SS.rpt $(WIN_COMPARE)/compare_FF.rpt
-	$(foreach corner,SS FF,\
-	$(call timer_script,scripts/compare_model.tcl,$(WIN_COMPARE)/full_$(corner).log,\
-	    COMPARE_SIDE=full COMPARE_LIBS="$(call top_view_libs,$(corner),$(VIEW_NAME_$(corner)))" COMPARE_SDC=$(WIN_FULL_SDC) \
-	    COMPARE_TABLE=$(WIN_COMPARE)/full_$(corner).txt COMPARE_ODB=$(WIN_RES)/6_final.odb \
-	    COMPARE_SPEF=$(WIN_HANDOFF_DIR)/quagga_abw_$(corner).spef)
-	$(call timer_script,scripts/compare_model.tcl,$(WIN_COMPARE)/model_$(corner).log,\
-	    COMPARE_SIDE=model COMPARE_LIBS="$(call top_view_libs,$(corner),$(VIEW_NAME_$(corner)))" COMPARE_SDC=$(WIN_FULL_SDC) \
-	    COMPARE_TABLE=$(WIN_COMPARE)/full_$(corner).txt \
-	    COMPARE_MODEL_LIB=$(WIN_HANDOFF_DIR)/quagga_abw_$(VIEW_NAME_$(corner)).lib \
-	    COMPARE_CORNER=$(corner) COMPARE_REPORT=$(WIN_COMPARE)/compare_$(corner).rpt)
-	)
+	$(call window_compare,SS,slow)
+	$(call window_compare,FF,fast)
 	@cat $(WIN_COMPARE)/compare_SS.rpt $(WIN_COMPARE)/compare_FF.rpt
 
-VIEW_NAME_SS = slow
-VIEW_NAME_FF = fast
 
 # ----------------------------------------------------------------------
 # Checks of release 1.1
@@ -230,16 +232,18 @@ VIEW_NAME_FF = fast
 
 # The project's scripts of release 1.0 run unchanged on a copy of the
 # repository whose top RTL and bench are the patched ones, with the
-# window's fault cases beside the others.
+# window's fault cases beside the others and the reset check reading
+# WINDOW, which is no longer an error offset.
 WIN_ROOT = $(WIN)/root
 
-$(WIN_ROOT)/ready: $(WIN_SRC)/applied $(wildcard eco/cases/*.sed) FORCE
+$(WIN_ROOT)/ready: $(WIN_SRC)/applied $(wildcard eco/cases/*.sed) eco/window_reset_check.patch FORCE
 	rm -rf $(WIN_ROOT)
 	mkdir -p $(WIN_ROOT)
 	cp -r rtl tb tests scripts tools models designs constraints $(WIN_ROOT)/
 	cp $(WIN_SRC)/rtl/top/*.sv $(WIN_ROOT)/rtl/top/
 	cp $(WIN_SRC)/tb/*.sv $(WIN_ROOT)/tb/
 	cp eco/cases/*.sed $(WIN_ROOT)/tests/cases/
+	patch -d $(WIN_ROOT) -p1 --no-backup-if-mismatch < eco/window_reset_check.patch > /dev/null
 	touch $@
 
 .PHONY: window-reset-check window-bench-cases
@@ -306,3 +310,31 @@ flat-timing-report-window: $(WIN_FLAT)/flat_slow.rpt $(WIN_FLAT)/flat_fast.rpt
 signoff-window: handoff-window $(WIN_SYN_NET)
 	signoff run signoff/quagga_abw_window.toml --out $(BUILD)/signoff/quagga_abw_window -j $(SIGNOFF_TOP_THREADS) \
 	    $(SIGNOFF_FLAGS)
+
+# ----------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------
+
+$(WIN_REP)/6_final.png: $(WIN_RES)/6_final.odb $(TILE_TCL)/image.tcl
+	rm -f $@
+	IMAGE_DEF=$(abspath $(WIN_RES)/6_final.def) IMAGE_PNG=$(abspath $@) \
+	IMAGE_LEFS="$(LEFS) $(ECO_TILE_VIEWS)/quagga_tile.lef" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(TILE_TCL)/image.tcl \
+	    > $(WIN_REP)/6_final_image.log 2>&1 || { tail -20 $(WIN_REP)/6_final_image.log; exit 1; }
+	@test -s $@ || { tail -5 $(WIN_REP)/6_final_image.log; echo "no picture written"; exit 1; }
+
+# The cells of the band before and after the window ECO
+WIN_CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(WIN_REP)/window_band_before.png $(WIN_REP)/window_band_after.png $(WIN_REP)/window_band.rpt &: \
+    $(WIN_RES)/6_final.odb $(ECO_RES)/6_final.odb scripts/eco_band_picture.py
+	python3 scripts/eco_band_picture.py --start $(ECO_RES)/6_final.def --final $(WIN_RES)/6_final.def \
+	    $(foreach lef,$(WIN_CELL_LEFS),--lef $(lef)) --before $(WIN_REP)/window_band_before.png \
+	    --after $(WIN_REP)/window_band_after.png --report $(WIN_REP)/window_band.rpt
+
+.PHONY: window-pictures
+window-pictures: $(WIN_REP)/6_final.png $(WIN_REP)/window_band_after.png $(WIN_REP)/window_band_before.png
+	@mkdir -p doc/images
+	convert $(WIN_REP)/6_final.png -resize 480x doc/images/quagga_abw_window_layout.png
+	convert $(WIN_REP)/window_band_before.png -resize 800x doc/images/window_band_before.png
+	convert $(WIN_REP)/window_band_after.png -resize 800x doc/images/window_band_after.png

@@ -89,8 +89,9 @@ eco_figures final
 report_checks -corner slow -path_delay max -group_path_count 10 -format end > $reports/eco_setup_ss.rpt
 report_checks -corner fast -path_delay min -group_path_count 10 -format end > $reports/eco_hold_ff.rpt
 report_checks -corner slow -path_delay min -group_path_count 10 -format end > $reports/eco_hold_ss.rpt
-report_checks -corner slow -path_delay max -to [get_pins {u_compute.u_scheduler.record_mask\[1\]*/D}] \
-    -format full_clock_expanded > $reports/window_mask_path.rpt
+report_checks -corner slow -path_delay max \
+    -from [get_pins {u_compute.u_scheduler.record_address*/CLK u_compute.u_scheduler.active_*/CLK u_compute.u_scheduler.key_position*/CLK}] \
+    -to [get_pins {u_compute.u_scheduler.record_mask\[1\]*/D}] -format full_clock_expanded > $reports/window_mask_path.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_limits.rpt
 
 write_db $results/6_1_fill.odb
