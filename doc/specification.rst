@@ -380,6 +380,13 @@ into the accumulator operand register, and an update never reads the
 accumulator register while the previous sum is still in the adder
 (design review, RA-2).
 
+The scheduler forms the mask of a triple as it enters record 1, from the
+record and take registers. Those registers load only on an unstalled
+edge of slot cycle 0, so the causal and window compares into record 1
+have two ``clk`` periods (design review, RB-5). Release 1.1 states this
+as a multicycle path, and an assertion checks that the record gate never
+opens on two edges in a row.
+
 3.3 Key rows and query blocks
 -----------------------------
 
