@@ -991,6 +991,8 @@ ci-run-%: FORCE
 # Every step runs even when another fails. The logs follow in the order
 # of CI_STEPS, then the tails of those that failed, and the last line
 # counts the steps.
+# The steps of the top share the patched copy of release 1.1, which is
+# made before they start.
 CI_TAIL ?= 40
 
 ci:
@@ -1000,6 +1002,7 @@ ci:
 	if [ $$busiest -gt $(CI_CORES) ]; then \
 	    echo "ci: $(CI_JOBS) steps side by side may take $$busiest threads, over $(CI_CORES)"; exit 1; fi
 	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) side by side, load $$(cut -d ' ' -f 1-3 /proc/loadavg)"
+	@$(MAKE) --no-print-directory window-src > /dev/null
 	@start=$$(date +%s); \
 	$(MAKE) -j $(CI_JOBS) --no-print-directory $(addprefix ci-run-,$(CI_FIRST_STEPS)) || true; \
 	echo "ci: all steps ended after $$(($$(date +%s) - start)) s"
