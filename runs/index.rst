@@ -50,6 +50,8 @@ something have a record (.rst) of the name given, beside this file.
    R031  quagga_abw   ECO, checks   +10.8     n/a       +5.4    n/a       n/a    23,608   148,142 die   1c81de0  r030_eco_by_query
    R032  quagga_tile  sign-off      +40.6     n/a       +10.6   n/a       0      24,423   12,345 die    1c81de0  r032_release
    R032  quagga_abw   sign-off      +10.8     n/a       +5.4    n/a       0      23,608   148,142 die   1c81de0  r032_release
+   R033  quagga_abw   ECO, checks   +10.8     n/a       +5.4    n/a       n/a    23,774   148,142 die   009600b  r033_window_eco
+   R034  quagga_abw   sign-off      +10.8     n/a       +0.5    n/a       0      23,774   148,142 die   3d6c9ff  r033_window_eco
    ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ============================
 
 Hold is the worst at FF. From R005 on, slacks are with the built clock
@@ -70,4 +72,7 @@ clean folder. R030 and R031 ran sign-off's clocks, electrical and slack
 checks alone (R031 without clocks) on two forms of the ECO with no
 object named by hand; R030 failed one slew limit. R032 is release 1.0:
 one ``make signoff`` from a fresh checkout, with the sign-off of both
-levels at its release bars.
+levels at its release bars. R033 and R034 are the window ECO of release
+1.1 on R032's top: R033 judged by sign-off's layout and timing checks
+alone (it failed clocks and electrical, which commit 3d6c9ff mended),
+R034 by the whole sign-off without the release bars.

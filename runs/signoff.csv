@@ -13,6 +13,21 @@ quagga_abw_eco,setup_slack_ns,0.010252
 quagga_abw_eco,synth_cells,23608
 quagga_abw_eco,timed_endpoints,28756
 quagga_abw_eco,wire_length_um,1.20089e+06
+quagga_abw_window,bench_triples_per_kcycle,500
+quagga_abw_window,cell_area_um2,6554.41
+quagga_abw_window,core_area_um2,88119.2
+quagga_abw_window,die_area_um2,148142
+quagga_abw_window,excepted_endpoints,970
+quagga_abw_window,exceptions,7
+quagga_abw_window,hold_slack_ns,0.000483
+quagga_abw_window,max_delays_ns,11.111
+quagga_abw_window,multicycles,3
+quagga_abw_window,period_ns,1.111
+quagga_abw_window,power_mw,132.545
+quagga_abw_window,setup_slack_ns,0.010788
+quagga_abw_window,synth_cells,23774
+quagga_abw_window,timed_endpoints,28999
+quagga_abw_window,wire_length_um,1.20316e+06
 quagga_tile,bench_triples_per_kcycle,500
 quagga_tile,cell_area_um2,3953.7
 quagga_tile,core_area_um2,11384.1
