@@ -17,8 +17,10 @@ with the top's logic, the 256x64 L/D SRAM and the APB registers.
 
 The layout described here is release 1.0, the top after its ECO with
 the tile, which run R032 built from a fresh checkout and signed off at
-both levels (R032 Release 1.0 From a Clean Clone). Each figure names the
-run that made it. Slacks and delays are at SS (0.63 V, 100 C)
+both levels (R032 Release 1.0 From a Clean Clone). Release 1.1 adds the
+WINDOW register by an ECO on that layout. Nothing changes at its pins,
+and section 10 gives the figures of 1.1 that moved. Each figure names
+the run that made it. Slacks and delays are at SS (0.63 V, 100 C)
 unless a table names another corner.
 
 1 Outline
@@ -474,3 +476,50 @@ The SRAMs' power is fixed at 4 mW for each 256x256 and 1.5 mW for the
 (R024, equal in R032), since the tile's timing views carry no power.
 The block's power in section 3.2 and the top's IR drop rest on these
 figures.
+
+10 Release 1.1
+==============
+
+Release 1.1 is release 1.0 with the sliding-window mask of the
+specification, section 2.7, made as a functional ECO on the routed top
+(run R034). The software sees one new read-write register, WINDOW at
+offset 0x018, with the window length in bits [15:0] and a reset value of
+0, which leaves the mask as in release 1.0 (Quagga-ABW Interface,
+section 3). Software of release 1.0 runs unchanged, since it never
+writes WINDOW and CONTROL's reserved bits still ignore writes.
+
+The hand-off views of release 1.1 stand in
+``build/window/quagga_abw/handoff`` and are made as those of release 1.0
+(section 8). The LEF's 1,328 pins, their shapes, layers and order, and
+the outline equal those of release 1.0, so the chip's floorplan, pins,
+bumps and port budgets of sections 1 to 5 hold unchanged. The tile and
+its views are those of release 1.0.
+
+The table gives the figures of the top that the ECO moved, against
+release 1.0.
+
+.. table:: Release 1.1 against release 1.0
+
+   =======================================  ==============  ==============
+   Figure                                   1.0 (R032)      1.1 (R034)
+   =======================================  ==============  ==============
+   registers of the top                     4,436           4,484
+   setup at SS (sign-off)                   +10.8 ps        +10.8 ps
+   hold at FF (sign-off)                    +5.4 ps         +0.5 ps
+   hold at SS (flat timing)                 +3.7 ps         +5.4 ps
+   insertion at SS, port to every flop      474.4-562.8 ps  474.5-563.1 ps
+   spread over all flops, SS and FF         88.5, 69.1 ps   88.5, 69.1 ps
+   power (workload, TT)                     132.6 mW        132.5 mW
+   IR drop, VDD and VSS                     1.26%, 1.04%    1.26%, 1.04%
+   top scan chains, clk flops               283 or 284      285 or 286
+   top scan chain, pclk flops               187             203
+   =======================================  ==============  ==============
+
+The chains keep their ports and their clocks, and each still repeats
+its ``scan_in`` on ``scan_out`` after as many shift cycles as it holds
+flops, so a test program must take the new lengths. The timing model of
+release 1.1 was compared with the routed netlist at SS and at FF
+(section 8.2), which release 1.0 did at SS only. On the build of R034
+it differs by at most 4.2 ps at the ports at SS and 3.9 ps at FF, and
+reads the inputs' hold up to 3.9 ps optimistic at SS and 3.7 ps at FF.
+
