@@ -482,7 +482,7 @@ figures.
 
 Release 1.1 is release 1.0 with the sliding-window mask of the
 specification, section 2.7, made as a functional ECO on the routed top
-(run R034). The software sees one new read-write register, WINDOW at
+(run R035). The software sees one new read-write register, WINDOW at
 offset 0x018, with the window length in bits [15:0] and a reset value of
 0, which leaves the mask as in release 1.0 (Quagga-ABW Interface,
 section 3). Software of release 1.0 runs unchanged, since it never
@@ -501,7 +501,7 @@ release 1.0.
 .. table:: Release 1.1 against release 1.0
 
    =======================================  ==============  ==============
-   Figure                                   1.0 (R032)      1.1 (R034)
+   Figure                                   1.0 (R032)      1.1 (R035)
    =======================================  ==============  ==============
    registers of the top                     4,436           4,484
    setup at SS (sign-off)                   +10.8 ps        +10.8 ps
@@ -519,7 +519,7 @@ The chains keep their ports and their clocks, and each still repeats
 its ``scan_in`` on ``scan_out`` after as many shift cycles as it holds
 flops, so a test program must take the new lengths. The timing model of
 release 1.1 was compared with the routed netlist at SS and at FF
-(section 8.2), which release 1.0 did at SS only. On the build of R034
-it differs by at most 4.2 ps at the ports at SS and 3.9 ps at FF, and
-reads the inputs' hold up to 3.9 ps optimistic at SS and 3.7 ps at FF.
+(section 8.2), which release 1.0 did at SS only. In R035 it differs by
+at most 4.2 ps at the ports at SS and 3.9 ps at FF, and reads the
+inputs' hold up to 3.9 ps optimistic at SS and 3.7 ps at FF.
 

@@ -52,6 +52,8 @@ something have a record (.rst) of the name given, beside this file.
    R032  quagga_abw   sign-off      +10.8     n/a       +5.4    n/a       0      23,608   148,142 die   1c81de0  r032_release
    R033  quagga_abw   ECO, checks   +10.8     n/a       +5.4    n/a       n/a    23,774   148,142 die   009600b  r033_window_eco
    R034  quagga_abw   sign-off      +10.8     n/a       +0.5    n/a       0      23,774   148,142 die   3d6c9ff  r033_window_eco
+   R035  quagga_tile  sign-off      +40.6     n/a       +10.6   n/a       0      24,423   12,345 die    6725d9b  r035_release
+   R035  quagga_abw   sign-off      +10.8     n/a       +0.5    n/a       0      23,774   148,142 die   6725d9b  r035_release
    ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ============================
 
 Hold is the worst at FF. From R005 on, slacks are with the built clock
@@ -75,4 +77,6 @@ one ``make signoff`` from a fresh checkout, with the sign-off of both
 levels at its release bars. R033 and R034 are the window ECO of release
 1.1 on R032's top: R033 judged by sign-off's layout and timing checks
 alone (it failed clocks and electrical, which commit 3d6c9ff mended),
-R034 by the whole sign-off without the release bars.
+R034 by the whole sign-off without the release bars. R035 is release
+1.1: one ``make signoff`` from a fresh checkout, with the sign-off of
+the tile and of the top after both ECOs at their release bars.

@@ -163,7 +163,8 @@ decap cells are left out of the pictures and their counts.
 .. figure:: ../doc/images/window_band_after.png
    :width: 800
 
-   The band after the window ECO (R034).
+   The band after the window ECO (R034). Both pictures are drawn from
+   the build of the release run R035, whose ECO gives the same counts.
 
 .. code-block:: text
 
