@@ -34,30 +34,30 @@ both levels.
 
 .. table:: Steps of make signoff (R035)
 
-   ===============================  =====  ========  =========================
-   Step                             Stage  Time (s)  Threads
-   ===============================  =====  ========  =========================
-   ``handoff-tile``                 1      194       8
-   ``signoff-tile``                 2      2,679     4
-   ``scan-shift-tile``              2      5
-   ``ci-reset``                     2      10
-   ``bench-cases``                  2      1,587     4
-   ``handoff-top``                  2      3,986     8 (layout), 6 (ECO),
-                                                     4 (views)
-   ``handoff-window``               2      674       4
-   ``signoff-window``               3      3,777     10
-   ``flat-timing-window``           3      36        4
-   ``flat-timing-window-bad-case``  3      16        4
-   ``flat-timing-report-window``    3      2
-   ``scan-shift-window``            3      54
-   ``check-floorplan-window``       3      67
-   ``check-floorplan-tile-final``   3      42
-   ``check-floorplan-bad-case``     3      2
-   ``check-floorplan-top-bad-case`` 3      1
-   ``views-compare-window``         3      29        4
-   ``window-reset-check``           3      19
-   ``window-bench-cases``           3      1,773     4
-   ===============================  =====  ========  =========================
+   =================================  =====  ========  =========================
+   Step                               Stage  Time (s)  Threads
+   =================================  =====  ========  =========================
+   ``handoff-tile``                   1      194       8
+   ``signoff-tile``                   2      2,679     4
+   ``scan-shift-tile``                2      5
+   ``ci-reset``                       2      10
+   ``bench-cases``                    2      1,587     4
+   ``handoff-top``                    2      3,986     8 (layout), 6 (ECO),
+                                                       4 (views)
+   ``handoff-window``                 2      674       8 (ECO), 4 (views)
+   ``signoff-window``                 3      3,777     10
+   ``flat-timing-window``             3      36        4
+   ``flat-timing-window-bad-case``    3      16        4
+   ``flat-timing-report-window``      3      2
+   ``scan-shift-window``              3      54
+   ``check-floorplan-window``         3      67
+   ``check-floorplan-tile-final``     3      42
+   ``check-floorplan-bad-case``       3      2
+   ``check-floorplan-top-bad-case``   3      1
+   ``views-compare-window``           3      29        4
+   ``window-reset-check``             3      19
+   ``window-bench-cases``             3      1,773     4
+   =================================  =====  ========  =========================
 
 The CI of commit aa53c79, whose build inputs equal 6725d9b's, ran from a
 fresh clone with an empty HOME beside stages 2 and 3 and passed its 10
