@@ -191,3 +191,23 @@ path from ``active_mask_en`` through two of the window's gates into
 difference between its own timer's extraction and sign-off's
 (R033 and R034 Window Mask ECO, section 7). The deck of the sign-off
 command ran on a share of the windows at both levels, as it draws them.
+
+5 Release 1.0's configuration (R036)
+====================================
+
+After R035, ``make signoff-top SIGNOFF_FLAGS=--release`` ran on the same
+build, with nothing rebuilt, and signed off the top of release 1.0
+(after its timing ECO) with its own configuration,
+``signoff/quagga_abw_eco.toml``, in 59 minutes on 10 threads. It gives
+the figures of R032, so that configuration stays and still builds.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36     setup/func/SS: 0.010806 ns; hold/func/SS: 0.005098 ns;
+                                   hold/func/FF: 0.005398 ns
+   PASS  mutants      2 of 2       all: 28 of 30 caught; control: 20 of 20 caught
+   PASS  coverage     3 of 3       lines 99.713 %, branches 99.313 %
+   PASS  faults       1 of 1       stall_read_lost caught by bench:run/test=stalls
+   PASS  drc          3 of 3       ran 258 rules
+   PASS  record       16 of 16
+   SIGNOFF PASS quagga_abw_eco: 32 passed; not applicable: antenna, rebuilt
