@@ -55,6 +55,7 @@ something have a record (.rst) of the name given, beside this file.
    R035  quagga_tile  sign-off      +40.6     n/a       +10.6   n/a       0      24,423   12,345 die    6725d9b  r035_release
    R035  quagga_abw   sign-off      +10.8     n/a       +0.5    n/a       0      23,774   148,142 die   6725d9b  r035_release
    R036  quagga_abw   sign-off      +10.8     n/a       +5.4    n/a       0      23,608   148,142 die   6725d9b  r035_release
+   R037  both         power split   n/a       n/a       n/a     n/a       n/a    n/a      n/a           6725d9b  r037_power_baseline
    ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ============================
 
 Hold is the worst at FF. From R005 on, slacks are with the built clock
@@ -81,4 +82,6 @@ alone (it failed clocks and electrical, which commit 3d6c9ff mended),
 R034 by the whole sign-off without the release bars. R035 is release
 1.1: one ``make signoff`` from a fresh checkout, with the sign-off of
 the tile and of the top after both ECOs at their release bars. R036 is
-release 1.0's sign-off configuration run on the build of R035.
+release 1.0's sign-off configuration run on the build of R035. R037
+splits R035's power reports by group and unit before the power recovery
+of release 1.2, and runs nothing.
