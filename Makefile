@@ -910,6 +910,9 @@ signoff:
 # and sign-off
 include eco/window.mk
 
+# Release 1.2: power recovery of the tile and the top
+include eco/power.mk
+
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
