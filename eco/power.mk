@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------
 #
 # Included by the Makefile after the rules of release 1.1. The tile of
-# 1.2 is a layout of its own from the synthesized netlist of 1.0, in a
-# folder of its own, so that the 1.0 tile and its sign-off stay.
+# 1.2 is an ECO on the routed 1.0 tile, with its RTL patch, in a folder
+# of its own, so that the 1.0 tile and its sign-off stay.
 
 TLP          = $(BUILD)/tile_lp
 TLP_HASH     = $(TLP)/hash
@@ -52,9 +52,11 @@ synth-tile-lp: $(TLP_SYN_NET)
 	@cat $(TLP_SYN)/results.rpt
 
 # ----------------------------------------------------------------------
-# Tile of release 1.2: layout
+# Tile of release 1.2: ECO on the routed 1.0 tile
 # ----------------------------------------------------------------------
 
+# The gate and the threshold swaps are made on the final database of the
+# 1.0 tile, and the flow then writes the final reports and the GDS.
 TLP_CFG      = flow/tile_lp/config.mk
 TLP_WORK     = $(TLP)/layout
 TLP_RES      = $(TLP_WORK)/results/asap7/quagga_tile/base
@@ -63,56 +65,31 @@ TLP_LOG      = $(TLP_WORK)/logs/asap7/quagga_tile/base
 TLP_SDC      = $(TILE_SDC)
 TLP_NET      = $(TLP_SYN_NET)
 TLP_TCL      = flow/tile_lp
-TLP_PIN_DEF  = $(TILE_RES)/6_final.def
-TLP_SETTINGS = TILE_PIN_DEF=$(abspath $(TLP_PIN_DEF))
+TLP_THREADS ?= 8
+TLP_SETTINGS = TILE_ECO_INPUT_ODB=$(abspath $(TILE_RES)/6_final.odb) \
+               TILE_ECO_INPUT_SDC=$(abspath $(TILE_RES)/6_final.sdc)
 
-# The hooks of the 1.0 tile that the 1.2 tile runs as they are
-TLP_TILE_HOOKS = $(TILE_CFG) $(TILE_TCL)/floorplan_targets.tcl $(TILE_TCL)/stage_report.tcl
+$(TLP_HASH)/6_1_fill: $(TILE_RES)/6_final.odb FORCE
+	$(call stamp,$@,$(TILE_RES)/6_final.odb $(TILE_RES)/6_final.sdc $(TLP_TCL)/sram_gate_eco.tcl \
+	    $(TLP_TCL)/threshold_recovery.tcl $(TLP_TCL)/boundary.tcl $(TOP_TCL)/eco_procs.tcl \
+	    $(TILE_TCL)/floorplan_targets.tcl $(TLP_CFG) $(TILE_CFG),)
 
-$(eval $(call stage,TLP,1_synth,$(TLP_NET),$(TLP_TILE_HOOKS),\
-    do-yosys do-1_synth))
-$(eval $(call stage,TLP,2_1_floorplan,$(TLP_RES)/1_synth.odb,\
-    $(TLP_TCL)/pins.tcl $(TLP_PIN_DEF) $(TILE_TCL)/outline.tcl $(TILE_TCL)/scan_swap.tcl,\
-    do-2_1_floorplan))
-$(eval $(call stage,TLP,2_2_floorplan_macro,$(TLP_RES)/2_1_floorplan.odb,\
-    $(TILE_TCL)/macro.tcl,do-2_2_floorplan_macro))
-$(eval $(call stage,TLP,2_3_floorplan_tapcell,$(TLP_RES)/2_2_floorplan_macro.odb,,\
-    do-2_3_floorplan_tapcell))
-$(eval $(call stage,TLP,2_4_floorplan_pdn,$(TLP_RES)/2_3_floorplan_tapcell.odb,\
-    $(TILE_TCL)/pdn.tcl $(TILE_TCL)/floorplan_done.tcl,\
-    do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call stage,TLP,3_1_place_gp_skip_io,$(TLP_RES)/2_4_floorplan_pdn.odb,,\
-    do-3_1_place_gp_skip_io))
-$(eval $(call stage,TLP,3_2_place_iop,$(TLP_RES)/3_1_place_gp_skip_io.odb,,\
-    do-3_2_place_iop))
-$(eval $(call stage,TLP,3_3_place_gp,$(TLP_RES)/3_2_place_iop.odb,\
-    $(TLP_TCL)/global_place_done.tcl $(TILE_TCL)/scan_stitch.tcl $(TILE_TCL)/global_place_done.tcl \
-    $(TILE_TCL)/scan_enable.tcl,do-3_3_place_gp))
-$(eval $(call stage,TLP,3_4_place_resized,$(TLP_RES)/3_3_place_gp.odb,,\
-    do-3_4_place_resized))
-$(eval $(call stage,TLP,3_5_place_dp,$(TLP_RES)/3_4_place_resized.odb,\
-    $(TILE_TCL)/detail_place_done.tcl,do-3_5_place_dp do-3_place do-3_place.sdc))
-$(eval $(call stage,TLP,4_1_cts,$(TLP_RES)/3_5_place_dp.odb,\
-    $(TLP_TCL)/clock_tree_setup.tcl $(TILE_TCL)/clock_tree_done.tcl $(TILE_TCL)/scan_reorder.tcl \
-    $(TILE_TCL)/timing_report.tcl $(TLP_TCL)/clock_tree_done.tcl $(TLP_TCL)/power_recovery.tcl \
-    $(TLP_TCL)/boundary.tcl,\
-    do-4_1_cts do-4_cts))
-$(eval $(call stage,TLP,5_1_grt,$(TLP_RES)/4_1_cts.odb,\
-    $(TILE_TCL)/global_route_done.tcl $(TILE_TCL)/timing_report.tcl,do-5_1_grt))
-$(eval $(call stage,TLP,5_2_route,$(TLP_RES)/5_1_grt.odb,\
-    $(TILE_TCL)/detail_route_done.tcl $(TLP_TCL)/detail_route_done.tcl $(TLP_TCL)/route_recovery.tcl \
-    $(TLP_TCL)/boundary.tcl,do-5_2_route))
-$(eval $(call stage,TLP,5_3_fillcell,$(TLP_RES)/5_2_route.odb,,\
-    do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call stage,TLP,6_1_fill,$(TLP_RES)/5_3_fillcell.odb,,\
-    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc))
-$(eval $(call stage,TLP,6_final,$(TLP_RES)/6_1_fill.odb,\
-    $(TILE_TCL)/final_done.tcl $(TILE_TCL)/timing_report.tcl,do-6_report))
+$(TLP_RES)/6_1_fill.odb: $(TLP_HASH)/6_1_fill
+	rm -f $@
+	$(call layout_script,$(TLP_CFG),$(TLP_WORK),$(TLP_TCL)/sram_gate_eco.tcl,sram_gate_eco.log,$(TLP_SETTINGS))
+	@test -s $@ || { echo "tile 1.2: no database written, see $(TLP_LOG)/sram_gate_eco.log"; exit 1; }
+
+$(TLP_RES)/6_final.odb: $(TLP_RES)/6_1_fill.odb $(TILE_TCL)/final_done.tcl $(TILE_TCL)/timing_report.tcl
+	$(call layout,$(TLP_CFG),$(TLP_WORK),$(TLP_NET),do-6_report)
+	@test -s $@ && test -s $(TLP_RES)/6_final.spef
 
 $(TLP_RES)/6_final.gds: $(TLP_RES)/6_final.odb
 	rm -f $@
-	$(call layout,$(TLP_CFG),$(TLP_WORK),$(TLP_NET),$(TLP_SETTINGS) do-gds)
+	$(call layout,$(TLP_CFG),$(TLP_WORK),$(TLP_NET),do-gds)
 	@test -s $@
+
+# The ECO's routing follows the thread count, so it is pinned.
+$(TLP_RES)/6_1_fill.odb $(TLP_RES)/6_final.odb $(TLP_RES)/6_final.gds: private LAYOUT_THREADS = $(TLP_THREADS)
 
 $(TLP_REP)/%.png: $(TLP_RES)/%.odb $(TILE_TCL)/image.tcl
 	rm -f $@
@@ -121,22 +98,9 @@ $(TLP_REP)/%.png: $(TLP_RES)/%.odb $(TILE_TCL)/image.tcl
 	    > $(TLP_LOG)/$*_image.log 2>&1 || { tail -20 $(TLP_LOG)/$*_image.log; exit 1; }
 	@test -s $@ || { tail -5 $(TLP_LOG)/$*_image.log; echo "no picture written"; exit 1; }
 
-.PHONY: place-tile-lp cts-tile-lp grt-tile-lp route-tile-lp final-tile-lp
-place-tile-lp: $(TLP_RES)/3_5_place_dp.odb
-	@cat $(TLP_REP)/3_5_place_dp_summary.rpt
-
-cts-tile-lp: $(TLP_RES)/4_1_cts.odb
-	@cat $(TLP_REP)/4_1_cts_summary.rpt $(TLP_REP)/4_1_cts_timing.rpt
-
-grt-tile-lp: $(TLP_RES)/5_1_grt.odb
-	@cat $(TLP_REP)/5_1_grt_summary.rpt $(TLP_REP)/5_1_grt_timing.rpt
-
-route-tile-lp: $(TLP_RES)/5_3_fillcell.odb
-	@cat $(TLP_REP)/5_2_route_summary.rpt
-	@grep -q "^violations   0$$" $(TLP_REP)/5_2_route_summary.rpt || { echo "route: router violations remain"; exit 1; }
-
-final-tile-lp: route-tile-lp $(TLP_RES)/6_final.gds $(TLP_REP)/6_final.png
-	@cat $(TLP_REP)/6_final_summary.rpt $(TLP_REP)/6_final_timing.rpt
+.PHONY: final-tile-lp
+final-tile-lp: $(TLP_RES)/6_final.gds $(TLP_REP)/6_final.png
+	@cat $(TLP_REP)/eco_figures.rpt $(TLP_REP)/6_final_summary.rpt $(TLP_REP)/6_final_timing.rpt
 	$(MAKE) --no-print-directory check-floorplan-tile-lp
 
 # Floorplan, pins, layers and scan chains of the routed 1.2 tile. The
@@ -218,6 +182,21 @@ $(TLP_VIEWS)/lef_pins.rpt: $(TLP_VIEWS)/quagga_tile.lef $(TILE_VIEWS)/quagga_til
 handoff-tile-lp: $(TLP_VIEWS)/quagga_tile.lef $(TLP_VIEW_LIBS) $(TLP_HANDOFF) $(TLP_VIEWS)/quagga_tile.gds \
                  $(TLP_SPEFS) $(TLP_SDCS) $(TLP_VIEWS)/views_check.rpt $(TLP_VIEWS)/lef_pins.rpt
 	@ls -l $(TLP_VIEWS)
+
+# Scan shift through every chain of the routed 1.2 tile, whose chains
+# and their report are those of the 1.0 tile
+.PHONY: scan-shift-tile-lp
+scan-shift-tile-lp: $(TLP_RES)/6_final.odb
+	scripts/scan_shift.sh tile all $(TLP_RES)/6_final.v $(TILE_REP)/4_scan_chains.rpt
+
+# ----------------------------------------------------------------------
+# Sign-off of the 1.2 tile
+# ----------------------------------------------------------------------
+
+.PHONY: signoff-tile-lp
+signoff-tile-lp: handoff-tile-lp $(TLP_SYN_NET)
+	signoff run signoff/quagga_tile_lp.toml --out $(BUILD)/signoff/quagga_tile_lp -j $(SIGNOFF_TILE_THREADS) \
+	    $(SIGNOFF_FLAGS)
 
 # Checks of the 1.2 tile against the 1.0 tile
 include eco/power_checks.mk

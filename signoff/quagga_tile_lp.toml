@@ -4,14 +4,14 @@
 
 # The tile of release 1.2 is the tile RTL with the patch of
 # eco/tile_power_rtl.patch, applied to a copy under build/tile_lp/src,
-# and a layout of its own. It includes the tile's locked limits and
-# restates the rest of the tile's configuration. Its folder is its own,
-# and the 1.0 tile's run, which release 1.1 reads, stays.
+# made as an ECO on the routed 1.0 tile. It includes the tile's locked
+# limits and restates the rest of the tile's configuration. Its folder
+# is its own, and the 1.0 tile's run, which release 1.1 reads, stays.
 include = "signoff/quagga_tile.limits.toml"
 design  = "designs/quagga_tile_lp.json"
 
 [files]
-synth = "build/tile_lp/layout/results/asap7/quagga_tile/base/1_2_yosys.v"
+synth = "build/tile_lp/synth/quagga_tile.v"
 def   = "build/tile_lp/layout/results/asap7/quagga_tile/base/6_final.def"
 gds   = "build/tile_lp/layout/results/asap7/quagga_tile/base/6_final.gds"
 
@@ -19,7 +19,8 @@ gds   = "build/tile_lp/layout/results/asap7/quagga_tile/base/6_final.gds"
 # Against the release 1.0 tile
 # ----------------------------------------------------------------------
 
-# The top is routed to the 1.0 tile's pins and outline.
+# The top is routed to the 1.0 tile's pins and outline, which the ECO
+# keeps.
 [frozen]
 start  = "build/quagga_tile/layout/results/asap7/quagga_tile/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
@@ -78,7 +79,7 @@ model = ["models/fakeram7_256x256.v"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and chains stitched after the first full placement"
+reason = "scan flops are swapped in and chains stitched after the floorplan of the 1.0 tile"
 
 # ----------------------------------------------------------------------
 # Tile bench
@@ -113,14 +114,15 @@ name  = "sram_gate_read_only"
 build = "sed -i -f eco/cases/tile_bench_sram_gate_read_only.sed build/tile_lp/src/rtl/tile/quagga_tile_sram.sv"
 fails = "bench"
 
-# The first scan input of the routed netlist of the 1.2 tile tied low
+# The first scan input of the routed netlist of the 1.2 tile tied low.
+# The ECO keeps the chains of the 1.0 tile and their report.
 [[fault]]
 name    = "scan_chain_cut"
 build   = "sed -i -f tests/cases/scan_shift_cut.sed build/tile_lp/layout/results/asap7/quagga_tile/base/6_final.v"
-command = "scripts/scan_shift.sh tile design build/tile_lp/layout/results/asap7/quagga_tile/base/6_final.v build/tile_lp/layout/reports/asap7/quagga_tile/base/4_scan_chains.rpt"
+command = "scripts/scan_shift.sh tile design build/tile_lp/layout/results/asap7/quagga_tile/base/6_final.v build/quagga_tile/layout/reports/asap7/quagga_tile/base/4_scan_chains.rpt"
 says    = "design: failed"
 needs   = ["build/tile_lp/layout/results/asap7/quagga_tile/base/6_final.v",
-           "build/tile_lp/layout/reports/asap7/quagga_tile/base/4_scan_chains.rpt"]
+           "build/quagga_tile/layout/reports/asap7/quagga_tile/base/4_scan_chains.rpt"]
 
 # ----------------------------------------------------------------------
 # Goals of release 1.2

@@ -1,34 +1,23 @@
 # ----------------------------------------------------------------------
-# route_recovery.tcl  Threshold swaps on the routed tile
+# threshold_recovery.tcl  Threshold swaps on the routed tile
 # ----------------------------------------------------------------------
 #
-# After detailed routing the wires are known, and the placement
-# estimate that recovery used after the tree proved 20 ps pessimistic.
-# Cells with setup slack to spare are swapped one at a time to the RVT
-# cell of the same footprint, which needs no new routing. A swap stays
-# only while every path through the cell keeps TILE_ROUTE_SETUP_MARGIN
-# at the slow corner and TILE_ROUTE_HOLD_MARGIN of hold, or the hold it
-# had. The boundary cells stay as routed.
+# Run on the routed tile with extracted parasitics. Cells with setup
+# slack to spare are swapped one at a time to the RVT cell of the same
+# footprint, which needs no new routing. A swap stays only while every
+# path through the cell keeps TILE_THRESHOLD_SETUP_MARGIN at the slow corner
+# and TILE_THRESHOLD_HOLD_MARGIN of hold, or the hold it had. The boundary
+# cells and the clock tree stay as routed.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 source [file join [file dirname [info script]] boundary.tcl]
 
-# ----------------------------------------------------------------------
-# Extracted parasitics
-# ----------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(TILE_RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_route_recovery.spef
-write_spef $spef
-read_spef $spef
-
-set setup_margin $::env(TILE_ROUTE_SETUP_MARGIN)
-set hold_margin  $::env(TILE_ROUTE_HOLD_MARGIN)
+set setup_margin $::env(TILE_THRESHOLD_SETUP_MARGIN)
+set hold_margin  $::env(TILE_THRESHOLD_HOLD_MARGIN)
 set setup_before [sta::worst_slack -max]
 set hold_before  [sta::worst_slack -min]
-puts [format "Route recovery: setup %.1f ps, hold %.1f ps before" $setup_before $hold_before]
+puts [format "Threshold recovery: setup %.1f ps, hold %.1f ps before" $setup_before $hold_before]
 
 # ----------------------------------------------------------------------
 # Candidates
@@ -71,7 +60,7 @@ foreach inst [$block getInsts] {
     if {$setup < $setup_margin + 2.0} continue
     lappend candidates [list $setup $inst $master $target]
 }
-puts "Route recovery: [llength $candidates] candidates"
+puts "Threshold recovery: [llength $candidates] candidates"
 
 # ----------------------------------------------------------------------
 # Swaps
@@ -117,9 +106,8 @@ set kept [llength $swapped]
 
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
-puts [format "Route recovery: %d cells swapped to RVT, %d taken back; setup %.1f ps, hold %.1f ps" \
+puts [format "Threshold recovery: %d cells swapped to RVT, %d taken back; setup %.1f ps, hold %.1f ps" \
           $kept $taken_back $worst_setup $worst_hold]
 if {$worst_setup < min($setup_margin, $setup_before) || $worst_hold < min($hold_margin, $hold_before)} {
-    error "route_recovery.tcl: the swaps left setup at $worst_setup ps and hold at $worst_hold ps"
+    error "threshold_recovery.tcl: the swaps left setup at $worst_setup ps and hold at $worst_hold ps"
 }
-file delete $spef
