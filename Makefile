@@ -934,30 +934,35 @@ CI_JOBS  ?= 4
 
 .PHONY: ci ci-bench-tile ci-bench-top ci-mutants-tile ci-mutants-top ci-coverage-tile ci-coverage-top \
         ci-early-tile ci-early-top ci-reset ci-reset-window
-ci-bench-tile:
-	signoff run signoff/quagga_tile.toml --only lock,design,bench -j $(call ci_threads,$@) --out $(CI_OUT)/tile_bench
 
-ci-bench-top: $(WIN_SRC)/applied
-	signoff run signoff/quagga_abw_window.toml --only lock,design,bench -j $(call ci_threads,$@) --out $(CI_OUT)/top_bench
+# The design that release 1.2 hands off: the tile with its patch, and
+# the top of release 1.1 with that tile
+ci-bench-tile: $(TLP_SRC)/applied
+	signoff run signoff/quagga_tile_lp.toml --only lock,design,bench -j $(call ci_threads,$@) --out $(CI_OUT)/tile_bench
 
-ci-mutants-tile:
-	signoff run signoff/quagga_tile.toml --only mutants -j $(call ci_threads,$@) --out $(CI_OUT)/tile_mutants
+ci-bench-top: $(WIN_SRC)/applied $(TLP_SRC)/applied
+	signoff run signoff/quagga_abw_lp.toml --only lock,design,bench -j $(call ci_threads,$@) --out $(CI_OUT)/top_bench
 
-ci-mutants-top: $(WIN_SRC)/applied
-	signoff run signoff/quagga_abw_window.toml --only mutants -j $(call ci_threads,$@) --out $(CI_OUT)/top_mutants
+ci-mutants-tile: $(TLP_SRC)/applied
+	signoff run signoff/quagga_tile_lp.toml --only mutants -j $(call ci_threads,$@) --out $(CI_OUT)/tile_mutants
 
-ci-coverage-tile:
-	signoff run signoff/quagga_tile.toml --only coverage -j $(call ci_threads,$@) --out $(CI_OUT)/tile_coverage
+ci-mutants-top: $(WIN_SRC)/applied $(TLP_SRC)/applied
+	signoff run signoff/quagga_abw_lp.toml --only mutants -j $(call ci_threads,$@) --out $(CI_OUT)/top_mutants
 
-ci-coverage-top: $(WIN_SRC)/applied
-	signoff run signoff/quagga_abw_window.toml --only coverage -j $(call ci_threads,$@) --out $(CI_OUT)/top_coverage
+ci-coverage-tile: $(TLP_SRC)/applied
+	signoff run signoff/quagga_tile_lp.toml --only coverage -j $(call ci_threads,$@) --out $(CI_OUT)/tile_coverage
 
+ci-coverage-top: $(WIN_SRC)/applied $(TLP_SRC)/applied
+	signoff run signoff/quagga_abw_lp.toml --only coverage -j $(call ci_threads,$@) --out $(CI_OUT)/top_coverage
+
+# The tile's flow through global placement is that of release 1.0, on
+# which the 1.2 tile is an ECO.
 ci-early-tile: $(TILE_RES)/3_3_place_gp.odb
 	signoff run signoff/quagga_tile.toml --early $(TILE_RES)/3_3_place_gp.def -j $(call ci_threads,$@) \
 	    --out $(CI_OUT)/tile_early
 
-ci-early-top: $(WIN_SYN_NET)
-	signoff run signoff/quagga_abw_window.toml --early $(WIN_SYN_NET) -j $(call ci_threads,$@) --out $(CI_OUT)/top_early
+ci-early-top: $(WIN_SYN_NET) $(TLP_SRC)/applied
+	signoff run signoff/quagga_abw_lp.toml --early $(WIN_SYN_NET) -j $(call ci_threads,$@) --out $(CI_OUT)/top_early
 
 ci-reset:
 	scripts/reset_xcheck.sh all
@@ -994,7 +999,7 @@ ci-run-%: FORCE
 # Every step runs even when another fails. The logs follow in the order
 # of CI_STEPS, then the tails of those that failed, and the last line
 # counts the steps.
-# The steps of the top share the patched copy of release 1.1, which is
+# The steps share the patched copies of releases 1.1 and 1.2, which are
 # made before they start.
 CI_TAIL ?= 40
 
@@ -1005,7 +1010,7 @@ ci:
 	if [ $$busiest -gt $(CI_CORES) ]; then \
 	    echo "ci: $(CI_JOBS) steps side by side may take $$busiest threads, over $(CI_CORES)"; exit 1; fi
 	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) side by side, load $$(cut -d ' ' -f 1-3 /proc/loadavg)"
-	@$(MAKE) --no-print-directory window-src > /dev/null
+	@$(MAKE) --no-print-directory window-src tile-lp-src > /dev/null
 	@start=$$(date +%s); \
 	$(MAKE) -j $(CI_JOBS) --no-print-directory $(addprefix ci-run-,$(CI_FIRST_STEPS)) || true; \
 	echo "ci: all steps ended after $$(($$(date +%s) - start)) s"

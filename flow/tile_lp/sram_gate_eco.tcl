@@ -35,10 +35,11 @@ eco_figures start
 # ----------------------------------------------------------------------
 
 # The 1.0 tile clocks its SRAM through a buffer of its own beside the
-# clock pin, fed from the upper tree. The patched RTL puts a clock gate
-# there, enabled by the SRAM's chip enable, so the gate takes the
-# buffer's place and feed, and its test enable comes from the scan
-# enable net of the nearest scan flop.
+# clock pin, fed from the upper tree. The patched RTL's clock gate,
+# enabled by the SRAM's chip enable, goes between that buffer and the
+# SRAM. In the buffer's place it loaded the upper tree 1.1 fF more and
+# moved every register's clock 1 to 2 ps. Its test enable comes from the
+# scan enable net of the nearest scan flop.
 set sram ""
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tile_sram_master} { set sram $inst }
@@ -54,7 +55,6 @@ foreach iterm [$gated getITerms] {
 if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]] || [llength [$gated getITerms]] != 2} {
     error "sram_gate_eco.tcl: [$gated getName] is not a buffer's net to the SRAM alone"
 }
-set feed [[$buffer findITerm A] getNet]
 lassign [$buffer getLocation] x y
 
 set scan_enable ""
@@ -76,22 +76,24 @@ remove_fillers
 global_route -start_incremental
 set before [eco_cell_state]
 
-set buffer_name [$buffer getName]
-odb::dbInst_destroy $buffer
 set gate [odb::dbInst_create $block $gate_master $gate_name]
-[$gate findITerm CLK]  connect $feed
+set ram_clock [odb::dbNet_create $block u_sram.ram_clk]
+$ram_clock setSigType CLOCK
+[$sram findITerm $tile_sram_clock_pin] disconnect
+[$sram findITerm $tile_sram_clock_pin] connect $ram_clock
+[$gate findITerm CLK]  connect $gated
 [$gate findITerm ENA]  connect $enable
 # The scan enable tree is kept as built, so its net is opened for the
 # one new pin alone.
 $scan_enable setDoNotTouch 0
 [$gate findITerm SE]   connect $scan_enable
 $scan_enable setDoNotTouch 1
-[$gate findITerm GCLK] connect $gated
+[$gate findITerm GCLK] connect $ram_clock
 $gate setLocation $x $y
 $gate setPlacementStatus PLACED
 global_connect
-puts [format "SRAM gate: %s in place of %s, fed from %s, enabled by %s, test enable %s" $gate_name \
-          $buffer_name [$feed getName] [$enable getName] [$scan_enable getName]]
+puts [format "SRAM gate: %s after %s, enabled by %s, test enable %s" $gate_name \
+          [$buffer getName] [$enable getName] [$scan_enable getName]]
 
 eco_place_changed $before
 eco_route $before $reports/eco_route_drc.rpt

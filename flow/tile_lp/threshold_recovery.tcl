@@ -39,10 +39,32 @@ proc cell_slacks {inst} {
     return [list $setup $hold]
 }
 
+# A register swapped to RVT loads its clock leaf a little differently,
+# which moves the clock of every register on that leaf. Registers on the
+# leaves of boundary registers keep their flavour, so that the boundary
+# keeps its clock arrival and its arcs.
 set boundary [tile_boundary]
+set boundary_leaves [dict create]
+dict for {name _} $boundary {
+    set inst [$block findInst $name]
+    if {![tile_is_register $inst]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} { dict set boundary_leaves [[$iterm getNet] getName] 1 }
+    }
+}
+
+proc on_boundary_leaf {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isClocked] && [$iterm getNet] ne "NULL" &&
+            [dict exists $::boundary_leaves [[$iterm getNet] getName]]} { return 1 }
+    }
+    return 0
+}
+
 set candidates {}
 foreach inst [$block getInsts] {
     if {[dict exists $boundary [$inst getName]] || [$inst isDoNotTouch]} continue
+    if {[tile_is_register $inst] && [on_boundary_leaf $inst]} continue
     set master [$inst getMaster]
     if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} [$master getName] -> base flavour]} continue
     if {[string match ICG* $base] || [string match TAP* $base] || [string match FILL* $base] ||
