@@ -12,8 +12,9 @@ Quagga-ABW Design Review
 The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second review of the plan added
 cases S-1 to S-5, a review of the move to sixteen lanes and a 2-cycle
-slot added RA-1 to RA-3, and a review of the sliding-window mask of
-release 1.1 added RB-1 to RB-5. Each finding below was shown by a failing case, and each
+slot added RA-1 to RA-3, a review of the sliding-window mask of
+release 1.1 added RB-1 to RB-5, and a review of the power recovery of
+release 1.2 added RC-1 to RC-5. Each finding below was shown by a failing case, and each
 row names the fix and the test or run that covers it. Bench runs are named by
 their plusargs and are listed in section 2.
 
@@ -108,6 +109,25 @@ their plusargs and are listed in section 2.
    RB-5   minor     a row constant loaded a cycle after the   no row constant: the compare is formed      1.1 ``test=stalls`` (W = 12 and a stalled
                     take loses its pulse under a stall        from the active set in the take cycle, and  row start with W = 6);
                                                               has two ``clk`` periods                     ``a_record_two_cycles``
+   RC-1   serious   the top's worst setup path (+10.8 ps)     the 1.2 tile is an ECO on the routed 1.0    ``make arcs-tile-lp`` and
+                    starts at a tile drain flop, and a tile   tile: boundary cells, clock tree and the    ``make insertion-tile-lp`` (R039); 1.2
+                    whose insertion is 5 ps later or whose    registers on boundary leaves keep their     top sign-off, slack; 1.2 flat timing
+                    drain buffers shrank leaves it under the  cells, the SRAM's gate follows its clock
+                    top's +10 ps goal                         buffer; arcs compared at SS and FF; the
+                                                              top's ECO repairs setup and hold
+   RC-2   serious   with the tile's power typed in, the top   the top counts each tile with the 1.2       1.2 top sign-off, power;
+                    goal needs a 65% cut of its own logic,    tile's sign-off report, and its own share   ``make power-share``
+                    or passes while the tile misses its goal  (at most 14.8 mW) is computed from both
+                                                              reports
+   RC-3   serious   the landed tile flow places pins by its   the 1.2 tile keeps the routed 1.0 tile's    1.2 tile sign-off, frozen; LEF pins
+                    placer, so any new placement moves them   pins and chains as an ECO; a new layout     against 1.0 (``make handoff-tile-lp``);
+                    and opens the top's routed wires          with pins fixed by name was built and       1.2 top sign-off, lvs
+                                                              dropped (R038)
+   RC-4   serious   a tile that just meets +5 ps of hold      the 1.2 tile's hold goal is +10 ps at SS    1.2 tile sign-off, goals (R039); 1.2
+                    reads about -1 ps in the flat timing      and FF, and its threshold swaps keep 10 ps  flat timing
+   RC-5   minor     a 1.2 tile under the 1.0 tile's name      ``signoff/quagga_tile_lp.toml`` with its    1.2 tile sign-off, faults; ``make
+                    empties the run that 1.1 reads, and its   own folder, and each fault edits the        signoff`` with the 1.0, 1.1 and 1.2
+                    faults edit sources it never reads        patched copy under ``build/tile_lp/src``    configurations on one build
    =====  ========  ========================================  ==========================================  ==========================================
 
 2 Tests and runs named above

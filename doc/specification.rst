@@ -267,7 +267,8 @@ back.
    ====================  ====================================================
    Unit                  Contents
    ====================  ====================================================
-   SRAM wrapper          256x256 SRAM, one read or write a cycle
+   SRAM wrapper          256x256 SRAM, one read or write a cycle, and
+                         from release 1.2 the SRAM's clock gate
    operand register      one 256-bit register, loaded by phase A and phase B
    K/V banks             two banks of 8 keys and 8 values (BF16)
    multipliers           LANES = 16 BF16 multipliers, exact products
@@ -326,6 +327,13 @@ multipliers, and each phase uses all of them in one cycle.
 The phase B offset is N = 13 slots. Each tile reads its SRAM in every
 cycle: phase A for triple t and phase B for triple t - 13. No query or
 output-gradient row is held in flops while the top computes P and dS.
+
+From release 1.2 the SRAM's clock passes a clock gate of its own,
+enabled by the SRAM's chip enable (a read or a write), so the macro sees
+a clock edge only in the cycles that access it. Its view draws the
+power of the clock pin on every edge, and the workload accesses the
+SRAM in 57% of the cycles (R035). The ports and every register of the
+tile behave as before, cycle by cycle.
 
 The dot unit sums eight products a cycle. The s products enter it in the
 cycle after the multiply, and the dp products are held one cycle and enter

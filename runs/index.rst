@@ -56,6 +56,8 @@ something have a record (.rst) of the name given, beside this file.
    R035  quagga_abw   sign-off      +10.8     n/a       +0.5    n/a       0      23,774   148,142 die   6725d9b  r035_release
    R036  quagga_abw   sign-off      +10.8     n/a       +5.4    n/a       0      23,608   148,142 die   6725d9b  r035_release
    R037  both         power split   n/a       n/a       n/a     n/a       n/a    n/a      n/a           6725d9b  r037_power_baseline
+   R038  quagga_tile  GDS, slack    +14.4     n/a       +13.0   n/a       0      24,262   12,345 die    cabb4bf  r038_tile_new_layout
+   R039  quagga_tile  sign-off      +16.7     n/a       +10.7   n/a       0      24,261   12,345 die    62b67ad  r039_tile_eco
    ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ============================
 
 Hold is the worst at FF. From R005 on, slacks are with the built clock
@@ -84,4 +86,6 @@ R034 by the whole sign-off without the release bars. R035 is release
 the tile and of the top after both ECOs at their release bars. R036 is
 release 1.0's sign-off configuration run on the build of R035. R037
 splits R035's power reports by group and unit before the power recovery
-of release 1.2, and runs nothing.
+of release 1.2, and runs nothing. R038 is a new layout of the 1.2 tile,
+judged by sign-off's slack check alone and dropped. R039 is the 1.2
+tile as an ECO on the 1.0 tile, signed off with ``--record``.

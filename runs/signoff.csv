@@ -41,3 +41,16 @@ quagga_tile,setup_slack_ns,0.040601
 quagga_tile,synth_cells,24423
 quagga_tile,timed_endpoints,20325
 quagga_tile,wire_length_um,199269
+quagga_tile_lp,bench_triples_per_kcycle,500
+quagga_tile_lp,cell_area_um2,3954.01
+quagga_tile_lp,core_area_um2,11384.1
+quagga_tile_lp,die_area_um2,12345.2
+quagga_tile_lp,excepted_endpoints,0
+quagga_tile_lp,exceptions,1
+quagga_tile_lp,hold_slack_ns,0.010688
+quagga_tile_lp,period_ns,1.111
+quagga_tile_lp,power_mw,13.0882
+quagga_tile_lp,setup_slack_ns,0.01665
+quagga_tile_lp,synth_cells,24261
+quagga_tile_lp,timed_endpoints,20328
+quagga_tile_lp,wire_length_um,199294
