@@ -41,8 +41,11 @@ endef
 # Layout
 # ----------------------------------------------------------------------
 
-# The OpenROAD flow scripts, run by the router in place of OpenROAD.
-LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The OpenROAD flow scripts, run by the router in place of OpenROAD. The
+# flow's targets of one call are run one after another (-j1): under an
+# outer make -j they would otherwise share its job slots, and the flow
+# copies a stage's database before the stage has written it.
+LAYOUT_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
               OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(LAYOUT_THREADS)
 
 # $(call layout,CONFIG,WORK_HOME,NETLIST,FLOW_TARGETS)
