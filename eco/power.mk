@@ -200,3 +200,7 @@ signoff-tile-lp: handoff-tile-lp $(TLP_SYN_NET)
 
 # Checks of the 1.2 tile against the 1.0 tile
 include eco/power_checks.mk
+
+# Power ECO of the top and the checks of its hand-off
+include eco/power_top.mk
+include eco/power_release.mk
