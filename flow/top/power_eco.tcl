@@ -33,11 +33,19 @@ puts "Power ECO: cells left alone by kind: [power_count_kinds $keep]"
 
 power_remove_hold_buffers $keep $removal_margin $recovery_floor $removal_slew
 eco_figures hold_removed
+power_place_and_route $before hold
 
 # The flow's buffers first, since they hold most of the spare drive, then
-# logic and the hold buffers that stay
+# logic and the hold buffers that stay, each batch routed before the next
+# reads its slack
+global_route -start_incremental
+set before [eco_cell_state]
 power_recover $keep $recovery_floor $recovery_slew {^(load_slew|rebuffer|wire|max_length)[0-9]}
 eco_figures buffers
+power_place_and_route $before buffers
+
+global_route -start_incremental
+set before [eco_cell_state]
 power_recover $keep $recovery_floor $recovery_slew {.}
 eco_figures logic
 

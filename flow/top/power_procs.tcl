@@ -212,23 +212,29 @@ proc power_families {} {
         }
         if {$barred} continue
         lassign $parts base size vt
-        dict set families $base $name [list $size $vt]
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} continue
+        dict set families $base $name [list $size $vt [$master getWidth]]
         dict set ::power_lib_cells $name $cell
     }
     return $families
 }
 
-# Cells of the same function with no more drive and no lower threshold,
-# RVT first and the smallest first
+# Cells of the same function with no more drive, no lower threshold and
+# no greater width, RVT first and the smallest first. A narrower cell
+# stays in its sites: with wider ones allowed, six of 7,433 resized
+# buffers overlapped locked neighbours after legalisation.
 proc power_alternatives {families master} {
     set parts [power_cell_name $master]
     if {$parts eq ""} { return {} }
     lassign $parts base size vt
-    if {![dict exists $families $base]} { return {} }
+    if {![dict exists $families $base] || ![dict exists $families $base $master]} { return {} }
+    set width [lindex [dict get $families $base $master] 2]
     set ranked {}
     dict for {name entry} [dict get $families $base] {
-        lassign $entry other_size other_vt
-        if {$name eq $master || $other_size > $size || [power_vt_rank $other_vt] > [power_vt_rank $vt]} continue
+        lassign $entry other_size other_vt other_width
+        if {$name eq $master || $other_size > $size || [power_vt_rank $other_vt] > [power_vt_rank $vt]
+            || $other_width > $width} continue
         lappend ranked [list [expr {[power_vt_rank $other_vt] * 100 + $other_size}] $name]
     }
     return [lmap entry [lsort -real -index 0 $ranked] { lindex $entry 1 }]
@@ -330,11 +336,33 @@ proc power_absorb_swaps {before} {
     return $before
 }
 
+# The window ECO's route, with a mending pass where markers are left. All
+# 14,758 nets of the recovery routed at once left 741 markers after ten
+# rounds, 590 of them in one band south of the compute unit, so the
+# recovery is routed in three batches, and the markers that a batch
+# leaves get the router's mending pass and a second route before the ECO
+# stops.
+proc power_route {before report} {
+    if {![catch {eco_route $before $report} message]} return
+    if {![string match "ECO: * router violations left*" $message]} { error $message }
+    puts "Power ECO: $message; mending"
+    for {set try 1} {$try <= 2} {incr try} {
+        set left [finish_route -verbose]
+        puts "Power ECO: mending pass $try leaves $left markers"
+        detailed_route -output_drc $report -verbose 1
+        set markers [eco_router_markers $report]
+        puts "Power ECO: route $try after mending leaves $markers markers"
+        if {!$markers} return
+    }
+    write_db $::env(RESULTS_DIR)/eco_failed.odb
+    error "Power ECO: $markers router violations left after mending, see $report"
+}
+
 proc power_place_and_route {before tag} {
     global reports
     set before [power_absorb_swaps $before]
     eco_place_changed $before
-    eco_route $before $reports/eco_route_drc_$tag.rpt
+    power_route $before $reports/eco_route_drc_$tag.rpt
     eco_extract round_$tag
     eco_figures routed_$tag
 }
