@@ -817,11 +817,12 @@ SCAN_TOP_NET ?= $(ECO_RES)/6_final.v
 scan-shift-top: $(SCAN_TOP_NET) $(TILE_VIEWS)/quagga_tile.v
 	SCAN_TOP_NETLIST=$(SCAN_TOP_NET) SCAN_TILE_NETLIST=$(TILE_VIEWS)/quagga_tile.v scripts/scan_shift.sh top all
 
-# Both levels of release 1.1 from their sources to GDS, the top through
-# its timing ECO and the window ECO, the whole sign-off of the tile and of
-# the final top, and the project's own checks. The top's layout runs
-# beside the tile's sign-off, and the checks that read both levels beside
-# the top's sign-off. Every step runs even when another fails, each with its log,
+# Both levels of release 1.2 from their sources to GDS, on the way the
+# tile of release 1.0 and the top through its timing ECO, the window ECO
+# of release 1.1 and the power ECO of release 1.2, the whole sign-off of
+# both tiles and of the three tops, and the project's own checks. The
+# top's layouts run beside the tiles' sign-off, and the checks that read
+# both levels beside the tops' sign-off. Every step runs even when another fails, each with its log,
 # status and time under SIGNOFF_LOGS, and the last line counts them.
 # SIGNOFF_FLAGS passes --release or --record to both sign-off runs, and
 # RUN names the run in the flat-timing report (make signoff RUN=R030).
@@ -830,13 +831,16 @@ SIGNOFF_TILE_THREADS ?= 4
 SIGNOFF_TOP_THREADS  ?= 10
 SIGNOFF_LOGS          = $(BUILD)/signoff_logs
 
-SIGNOFF_FIRST = handoff-tile
-SIGNOFF_TILE  = signoff-tile scan-shift-tile ci-reset bench-cases
-SIGNOFF_TOP   = handoff-top handoff-window
-SIGNOFF_LAST  = signoff-window
-SIGNOFF_CHECK = flat-timing-window flat-timing-window-bad-case flat-timing-report-window scan-shift-window \
-                check-floorplan-window check-floorplan-tile-final check-floorplan-bad-case \
-                check-floorplan-top-bad-case views-compare-window window-reset-check window-bench-cases
+SIGNOFF_FIRST = handoff-tile handoff-tile-lp
+SIGNOFF_TILE  = signoff-tile-lp scan-shift-tile-lp arcs-tile-lp arcs-tile-lp-bad-case insertion-tile-lp \
+                signoff-tile scan-shift-tile ci-reset bench-cases
+SIGNOFF_TOP   = handoff-top handoff-window power-eco handoff-power
+SIGNOFF_LAST  = signoff-power power-share signoff-window signoff-top
+SIGNOFF_CHECK = flat-timing-power flat-timing-power-bad-case flat-timing-report-power scan-shift-power \
+                check-floorplan-power check-floorplan-tile-lp views-compare-power power-reset-check \
+                power-bench-cases flat-timing-window scan-shift-window check-floorplan-window \
+                check-floorplan-tile-final check-floorplan-bad-case check-floorplan-top-bad-case \
+                views-compare-window window-reset-check window-bench-cases
 SIGNOFF_STEPS = $(SIGNOFF_FIRST) $(SIGNOFF_TILE) $(SIGNOFF_TOP) $(SIGNOFF_LAST) $(SIGNOFF_CHECK)
 
 # $(call signoff_steps,STEPS,SETTINGS) runs steps one after the other,
@@ -900,7 +904,7 @@ signoff:
 	    else result=failed; failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	    printf '%-22s %-7s %6s s  exit %s\n' $$step $$result $$seconds $$status; \
 	done; \
-	for step in signoff-tile signoff-window; do \
+	for step in signoff-tile-lp signoff-power signoff-tile signoff-window signoff-top; do \
 	    echo "$$step: $$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log 2>/dev/null | tail -n 1 || echo 'no verdict')"; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed$${failures:+ (failed:$$failures)}"; \
