@@ -783,7 +783,7 @@ $(TOP_HANDOFF_DIR)/views_check.rpt: $(TOP_HANDOFF_DIR)/quagga_abw.lef $(TOP_VIEW
 	@tail -1 $@
 
 .PHONY: all handoff-top signoff
-all: handoff-tile handoff-top handoff-window
+all: handoff-tile handoff-top handoff-window handoff-tile-lp handoff-power
 
 handoff-top: $(TOP_HANDOFF) $(TOP_SPEFS) $(TOP_SDCS) $(TOP_HANDOFF_DIR)/quagga_abw.lef $(TOP_VIEW_LIBS) \
              $(TOP_HANDOFF_DIR)/views_check.rpt
