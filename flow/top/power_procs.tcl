@@ -11,7 +11,12 @@
 # sign-off (20.2 against 10.8 ps, and 6.1 against 0.5 ps, R035), so the
 # repairs aim at setup 20 ps and hold 12 ps, for sign-off's +10 and +5.
 # Recovery keeps 5 ps more setup in hand, and buffer removal 4 ps more
-# hold, for the legalisation and routes to come.
+# hold, for the legalisation and routes to come. On the first routed
+# result sign-off read the slew at the far end of two nets of 155 um
+# over a tile 24% and 30% above the ECO's timer (333 against 269 ps and
+# 323 against 248 ps), where a margin of 15% was kept, so the slew
+# rounds keep 25% at every pin, and recovery keeps the loads of a
+# changed cell under that limit too.
 proc power_open {odb sdc} {
     read_db $odb
     read_sdc $sdc
@@ -24,7 +29,7 @@ proc power_open {odb sdc} {
     set ::removal_margin   16
     set ::recovery_slew    150
     set ::removal_slew     200
-    set ::slew_margin      15
+    set ::slew_margin      25
     set ::tile_slew_margin 25
     set ::strong_buffer    BUFx16f_ASAP7_75t_L
 }
@@ -243,11 +248,15 @@ proc power_alternatives {families master} {
 # A slower edge from the cell can reach a late path through a gate that
 # it shares with that path, since a gate's output takes the slowest edge
 # of its inputs. The gates that the cell drives are read too: a first pass
-# without them lost 4 ps of setup on an XOR beside the worst path.
+# without them lost 4 ps of setup on an XOR beside the worst path. Their
+# input slew stays under the slew rounds' limit, since on a long net it
+# is far above the slew at the driver.
 proc power_cell_fits {name floor slew_limit} {
+    set load_limit [expr {320.0 * (1.0 - $::slew_margin / 100.0)}]
     foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
         if {[get_property $pin slack_max] < $floor || [get_property $pin slew_max] > $slew_limit} { return 0 }
         foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            if {[get_property $load slew_max] > $load_limit} { return 0 }
             foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
                 if {[get_property $output slack_max] < $floor} { return 0 }
             }
