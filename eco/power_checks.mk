@@ -90,8 +90,9 @@ define tile_insertion
 	    INSERTION_REFERENCE=$(5) INSERTION_TOLERANCE_PS=$(INSERTION_TOLERANCE_PS))
 endef
 
-$(REFERENCE_REPORTS): $(TLP_CHECKS)/reference_insertion_%.rpt: scripts/tile_insertion.tcl $(TILE_SDC)
-	$(call tile_insertion,$*,$(TLP_REFERENCE_ODB),$(TILE_VIEWS)/quagga_tile_$*.spef,$@,)
+$(REFERENCE_REPORTS): $(TLP_CHECKS)/reference_insertion_%.rpt: $(TILE_VIEWS)/quagga_tile_%.spef scripts/tile_insertion.tcl \
+                      $(TILE_SDC)
+	$(call tile_insertion,$*,$(TLP_REFERENCE_ODB),$<,$@,)
 
 $(INSERTION_REPORTS): $(TLP_CHECKS)/insertion_%.rpt: $(TLP_RES)/6_final.odb $(TLP_VIEWS)/quagga_tile_%.spef \
                       $(TLP_CHECKS)/reference_insertion_%.rpt scripts/tile_insertion.tcl $(TILE_SDC)
