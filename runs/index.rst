@@ -58,6 +58,7 @@ something have a record (.rst) of the name given, beside this file.
    R037  both         power split   n/a       n/a       n/a     n/a       n/a    n/a      n/a           6725d9b  r037_power_baseline
    R038  quagga_tile  GDS, slack    +14.4     n/a       +13.0   n/a       0      24,262   12,345 die    cabb4bf  r038_tile_new_layout
    R039  quagga_tile  sign-off      +16.7     n/a       +10.7   n/a       0      24,261   12,345 die    62b67ad  r039_tile_eco
+   R040  quagga_abw   sign-off      +16.9     n/a       +7.8    n/a       0      23,774   148,142 die   897af89  r040_power_eco
    ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ============================
 
 Hold is the worst at FF. From R005 on, slacks are with the built clock
@@ -88,4 +89,8 @@ release 1.0's sign-off configuration run on the build of R035. R037
 splits R035's power reports by group and unit before the power recovery
 of release 1.2, and runs nothing. R038 is a new layout of the 1.2 tile,
 judged by sign-off's slack check alone and dropped. R039 is the 1.2
-tile as an ECO on the 1.0 tile, signed off with ``--record``.
+tile as an ECO on the 1.0 tile, signed off with ``--record``. R040 is
+the 1.2 top, the power ECO on the 1.1 top, signed off with
+``--record``; its layout used the sources of 897af89, and sign-off the
+configuration of 38d0a98, which adds only the bounds on the ECO's
+changes.

@@ -13,6 +13,21 @@ quagga_abw_eco,setup_slack_ns,0.010252
 quagga_abw_eco,synth_cells,23608
 quagga_abw_eco,timed_endpoints,28756
 quagga_abw_eco,wire_length_um,1.20089e+06
+quagga_abw_lp,bench_triples_per_kcycle,500
+quagga_abw_lp,cell_area_um2,5512.74
+quagga_abw_lp,core_area_um2,88119.2
+quagga_abw_lp,die_area_um2,148142
+quagga_abw_lp,excepted_endpoints,970
+quagga_abw_lp,exceptions,7
+quagga_abw_lp,hold_slack_ns,0.007771
+quagga_abw_lp,max_delays_ns,11.111
+quagga_abw_lp,multicycles,3
+quagga_abw_lp,period_ns,1.111
+quagga_abw_lp,power_mw,120.811
+quagga_abw_lp,setup_slack_ns,0.016904
+quagga_abw_lp,synth_cells,23774
+quagga_abw_lp,timed_endpoints,28999
+quagga_abw_lp,wire_length_um,1.18015e+06
 quagga_abw_window,bench_triples_per_kcycle,500
 quagga_abw_window,cell_area_um2,6554.41
 quagga_abw_window,core_area_um2,88119.2
