@@ -18,8 +18,10 @@ with the top's logic, the 256x64 L/D SRAM and the APB registers.
 The layout described here is release 1.0, the top after its ECO with
 the tile, which run R032 built from a fresh checkout and signed off at
 both levels (R032 Release 1.0 From a Clean Clone). Release 1.1 adds the
-WINDOW register by an ECO on that layout. Nothing changes at its pins,
-and section 10 gives the figures of 1.1 that moved. Each figure names
+WINDOW register by an ECO on that layout. Release 1.2 lowers the
+power of both levels by ECOs on the layouts of 1.1, at the same clock,
+function and outline. Nothing changes at the pins of either release,
+and sections 10 and 11 give the figures that moved. Each figure names
 the run that made it. Slacks and delays are at SS (0.63 V, 100 C)
 unless a table names another corner.
 
@@ -475,7 +477,8 @@ The SRAMs' power is fixed at 4 mW for each 256x256 and 1.5 mW for the
 256x64, and the top counts each tile at the 14.35 mW of its own sign-off
 (R024, equal in R032), since the tile's timing views carry no power.
 The block's power in section 3.2 and the top's IR drop rest on these
-figures.
+figures. Release 1.2 counts each tile at the 13.088 mW of the 1.2
+tile's own sign-off, read from that run's report (R039, again in R040).
 
 10 Release 1.1
 ==============
@@ -523,3 +526,64 @@ release 1.1 was compared with the routed netlist at SS and at FF
 at most 4.2 ps at the ports at SS and 3.9 ps at FF, and reads the
 inputs' hold up to 3.9 ps optimistic at SS and 3.7 ps at FF.
 
+11 Release 1.2
+==============
+
+Release 1.2 draws less power on the workload at the same clock,
+function, pins, outline and limits as release 1.1 (runs R039 and R040).
+The software sees no change: the registers, their offsets and their
+reset values are those of release 1.1. Nothing changes at the pins of
+either level: the block's LEF has the 1,328 pins with 1,401 shapes of
+release 1.0 and the tile's the 447 pins with 495 shapes, on the same
+layers and in the same order, so sections 1 to 5 hold unchanged.
+
+The tile of 1.2 gates its SRAM's clock, enabled in the cycles that read
+or write and by ``scan_en`` in test, and swaps cells to RVT where the
+slack allows. The block of 1.2 is a power ECO on the routed top of 1.1
+with the 1.2 tile: it takes out the hold buffers that the new timing no
+longer needs, and downsizes or swaps to RVT the buffers and logic with
+slack. Clock tree, registers, clock gates, macros and the cells on the
+ports are left as they are. The hand-off views of 1.2 are made as those
+of release 1.0 (section 8) and stand in ``build/power/quagga_abw/handoff``
+for the block and ``build/tile_lp/views`` for the tile.
+
+.. table:: Release 1.2 against release 1.1
+
+   =======================================  ==============  ==============
+   Figure                                   1.1 (R035)      1.2 (R040)
+   =======================================  ==============  ==============
+   power (workload, TT)                     132.5 mW        120.8 mW
+   each tile, at its own sign-off           14.35 mW        13.09 mW
+   the top's own share                      16.23 mW        14.61 mW
+   setup at SS (sign-off)                   +10.8 ps        +16.9 ps
+   hold at FF (sign-off)                    +0.5 ps         +7.8 ps
+   setup at SS (flat timing)                +20.2 ps        +0.7 ps
+   hold at SS and FF (flat timing)          +5.4, +6.1 ps   +19.7, +12.1 ps
+   insertion at SS, port to every flop      474.5-563.1 ps  474.7-562.8 ps
+   spread over all flops, SS and FF         88.5, 69.1 ps   88.0, 73.6 ps
+   IR drop, VDD and VSS                     1.26%, 1.04%    1.15%, 0.95%
+   top scan chains, clk flops               285 or 286      285 or 286
+   top scan chain, pclk flops               203             203
+   =======================================  ==============  ==============
+
+The tile's clock arrives at its registers within 0.2 ps of release 1.0
+at SS and at FF (``make insertion-tile-lp``), so the top's tree stays
+balanced. Of the tile's Liberty arcs, those that cost the top are the
+clock-to-output of ``scan_out[0]`` to ``scan_out[5]`` (up to +14.9 ps at
+SS) and the setup of ``scan_en`` (+11.4 ps), both timed only in mode
+``shift`` at 10 ns, the hold of ``stall`` (+11.5 ps at FF, with more
+than 80 ps to spare at the top), and the tile's minimum period
+(+24.2 ps, to 954 ps), by ``make arcs-tile-lp`` (R039).
+
+Flat timing reads the block's worst setup at SS at +0.7 ps, on a path
+inside ``u_tile5``'s accumulator that the 1.2 tile's own sign-off reads
+at +16.65 ps: in the flat session that path's launch clock comes
+33.6 ps after its capture clock, once the common part is taken off. It
+passes, but a chip that times the block flat keeps less than a
+picosecond on it at SS. The stall and broadcast paths keep +32.0 ps and
++21.5 ps of setup at SS (``doc/flat_timing_report.rst``, R040).
+
+The timing model of release 1.2 differs from the routed netlist by at
+most 4.2 ps at the ports at SS and 3.8 ps at FF, and reads the inputs'
+hold up to 3.9 ps optimistic at SS and 3.7 ps at FF
+(``make views-compare-power``, R040), as in release 1.1.
