@@ -236,13 +236,18 @@ views-compare-window: $(WIN_VIEW_LIBS) $(WIN_SPEFS) scripts/compare_model.tcl
 # WINDOW, which is no longer an error offset.
 WIN_ROOT = $(WIN)/root
 
-$(WIN_ROOT)/ready: $(WIN_SRC)/applied $(wildcard eco/cases/*.sed) eco/window_reset_check.patch FORCE
+# The fault cases of release 1.1. Those of release 1.2 in eco/cases
+# change the 1.2 tile's RTL, which this copy does not hold, and the
+# bench cases refuse a case that changes nothing.
+WIN_CASES = eco/cases/bench_window_off_by_one.sed
+
+$(WIN_ROOT)/ready: $(WIN_SRC)/applied $(WIN_CASES) eco/window_reset_check.patch FORCE
 	rm -rf $(WIN_ROOT)
 	mkdir -p $(WIN_ROOT)
 	cp -r rtl tb tests scripts tools models designs constraints $(WIN_ROOT)/
 	cp $(WIN_SRC)/rtl/top/*.sv $(WIN_ROOT)/rtl/top/
 	cp $(WIN_SRC)/tb/*.sv $(WIN_ROOT)/tb/
-	cp eco/cases/*.sed $(WIN_ROOT)/tests/cases/
+	cp $(WIN_CASES) $(WIN_ROOT)/tests/cases/
 	patch -d $(WIN_ROOT) -p1 --no-backup-if-mismatch < eco/window_reset_check.patch > /dev/null
 	touch $@
 
