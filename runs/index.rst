@@ -59,6 +59,8 @@ something have a record (.rst) of the name given, beside this file.
    R038  quagga_tile  GDS, slack    +14.4     n/a       +13.0   n/a       0      24,262   12,345 die    cabb4bf  r038_tile_new_layout
    R039  quagga_tile  sign-off      +16.7     n/a       +10.7   n/a       0      24,261   12,345 die    62b67ad  r039_tile_eco
    R040  quagga_abw   sign-off      +16.9     n/a       +7.8    n/a       0      23,774   148,142 die   897af89  r040_power_eco
+   R041  quagga_tile  sign-off      +16.7     n/a       +10.7   n/a       0      24,261   12,345 die    06ff3b8  r041_release
+   R041  quagga_abw   sign-off      +16.9     n/a       +7.8    n/a       0      23,774   148,142 die   06ff3b8  r041_release
    ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ============================
 
 Hold is the worst at FF. From R005 on, slacks are with the built clock
@@ -93,4 +95,6 @@ tile as an ECO on the 1.0 tile, signed off with ``--record``. R040 is
 the 1.2 top, the power ECO on the 1.1 top, signed off with
 ``--record``; its layout used the sources of 897af89, and sign-off the
 configuration of 38d0a98, which adds only the bounds on the ECO's
-changes.
+changes. R041 is the release run of 1.2 from a
+fresh checkout: every sign-off passed at its release bars, and one
+check of release 1.1 failed on a fault case of 1.2.
