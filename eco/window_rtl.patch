@@ -160,22 +160,21 @@
  );
  
      // ------------------------------------------------------------------
-@@ -93,6 +95,7 @@
+@@ -95,12 +97,14 @@
              cfg_scale_g <= 32'h3f80_0000;
              cfg_q_base  <= '0;
              cfg_k_base  <= '0;
 +            cfg_window  <= '0;
-             status_held <= '0;
          end else begin
              cfg_mask_en <= set_mask_en;
-@@ -100,6 +103,7 @@
+             cfg_scale_c <= set_scale_c;
              cfg_scale_g <= set_scale_g;
              cfg_q_base  <= set_q_base;
              cfg_k_base  <= set_k_base;
 +            cfg_window  <= set_window;
-             status_held <= {rows_done, stall, protocol_error, config_taken, loaded};
          end
      end
+ 
 --- a/rtl/top/quagga_compute.sv
 +++ b/rtl/top/quagga_compute.sv
 @@ -21,6 +21,7 @@
