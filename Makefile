@@ -833,7 +833,7 @@ SIGNOFF_LOGS          = $(BUILD)/signoff_logs
 
 SIGNOFF_FIRST = handoff-tile handoff-tile-lp
 SIGNOFF_TILE  = signoff-tile-lp scan-shift-tile-lp arcs-tile-lp arcs-tile-lp-bad-case insertion-tile-lp \
-                signoff-tile scan-shift-tile ci-reset bench-cases
+                signoff-tile scan-shift-tile ci-reset cfg-crossing bench-cases
 SIGNOFF_TOP   = handoff-top handoff-window power-eco handoff-power
 SIGNOFF_LAST  = signoff-power power-share signoff-window signoff-top
 SIGNOFF_CHECK = flat-timing-power flat-timing-power-bad-case flat-timing-report-power scan-shift-power \
@@ -937,7 +937,7 @@ CI_CORES ?= 15
 CI_JOBS  ?= 4
 
 .PHONY: ci ci-bench-tile ci-bench-top ci-mutants-tile ci-mutants-top ci-coverage-tile ci-coverage-top \
-        ci-early-tile ci-early-top ci-reset ci-reset-window
+        ci-early-tile ci-early-top ci-reset ci-reset-window cfg-crossing ci-crossing
 
 # The design that release 1.2 hands off: the tile with its patch, and
 # the top of release 1.1 with that tile
@@ -971,11 +971,19 @@ ci-early-top: $(WIN_SYN_NET) $(TLP_SRC)/applied
 ci-reset:
 	scripts/reset_xcheck.sh all
 
+# STATUS reads across a compute reset, on the sources of 1.0 and on the
+# patched copy of 1.1 and 1.2, each with its fault case
+cfg-crossing: $(WIN_SRC)/applied
+	scripts/cfg_crossing.sh all
+	scripts/cfg_crossing.sh all $(WIN_SRC)
+
+ci-crossing: cfg-crossing
+
 ci-reset-window: window-reset-check
 
 # The longest steps come first, since make starts them in this order.
 CI_STEPS = ci-mutants-top ci-mutants-tile ci-flow ci-early-tile ci-early-top \
-           ci-coverage-top ci-coverage-tile ci-bench-top ci-bench-tile ci-reset-window
+           ci-coverage-top ci-coverage-tile ci-bench-top ci-bench-tile ci-reset-window ci-crossing
 
 # Steps that read another's results run after it in the same job. Make
 # would start a step that waits on a prerequisite only after all others.

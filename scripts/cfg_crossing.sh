@@ -1,0 +1,106 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# cfg_crossing.sh  STATUS reads across a compute reset, and bad case
+# ----------------------------------------------------------------------
+set -euo pipefail
+
+caller=$PWD
+cd "$(dirname "$0")/.."
+root=$PWD
+
+usage="usage: scripts/cfg_crossing.sh [design|bad|all] [source root]"
+mode=${1:-design}
+case $mode in
+    design|bad|all) ;;
+    *) echo "$usage" >&2; exit 2 ;;
+esac
+[ $# -le 2 ] || { echo "$usage" >&2; exit 2; }
+
+check_name="cfg crossing"
+build=$root/build/cfg_crossing
+bench=$root/tests/cfg_crossing/quagga_cfg_crossing_tb.sv
+top=quagga_cfg_crossing_tb
+wall_limit_s=${CFG_CROSSING_WALL_S:-300}
+source scripts/four_state_bench.sh
+
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+
+check_inputs
+
+if [ $# -ge 2 ]; then
+    source_root=$(cd "$caller" && cd "$2" 2> /dev/null && pwd) \
+        || fail "source root $2 is missing"
+else
+    source_root=$root
+fi
+
+if [ "$source_root" = "$root" ]; then
+    work_root=$build/repository
+else
+    work_root=$build/$(printf '%s' "${source_root#"$root"/}" | tr -c 'A-Za-z0-9_-' '_')
+fi
+
+receiver=rtl/top/quagga_cfg_receiver.sv
+top_files=(rtl/top/quagga_apb_regs.sv "$receiver")
+for file in "${top_files[@]}"; do
+    [ -f "$source_root/$file" ] || fail "$source_root/$file is missing"
+done
+
+# The window's copy holds only rtl/top and is built with the repository's
+# rtl/common, so a source root without rtl/common takes the repository's.
+common_root=$source_root
+if [ ! -d "$source_root/rtl/common" ]; then
+    common_root=$root
+    echo "cfg crossing: $source_root has no rtl/common, the repository's is used"
+fi
+
+sources=()
+for pattern in "$common_root"/rtl/common/*.sv; do
+    [ -f "$pattern" ] || fail "no source matches $common_root/rtl/common/*.sv"
+    sources+=("$pattern")
+done
+for file in "${top_files[@]}"; do
+    sources+=("$source_root/$file")
+done
+
+make_cell_model
+
+# ----------------------------------------------------------------------
+# The design
+# ----------------------------------------------------------------------
+
+check_design() {
+    prepare_case design "$work_root/design"
+    run_prepared design "$work_root/design" unknown
+    expect_pass design "$work_root/design"
+}
+
+# ----------------------------------------------------------------------
+# Bad case, which must fail with its own message
+# ----------------------------------------------------------------------
+
+# name | sed file | message expected in the log
+bad_cases=(
+    "ack_reset|tests/cases/cfg_crossing_ack_reset.sed|but the acknowledge that the APB side took"
+)
+
+check_bad_cases() {
+    local entry name sed_file expected
+    for entry in "${bad_cases[@]}"; do
+        IFS='|' read -r name sed_file expected <<< "$entry"
+        prepare_case "$name" "$work_root/$name" "$root/$sed_file" "$source_root/$receiver"
+        run_prepared "$name" "$work_root/$name" unknown
+        expect_failure "$name" "$work_root/$name" "$expected"
+    done
+}
+
+began=$SECONDS
+echo "cfg crossing: sources from $source_root"
+case $mode in
+    design) check_design ;;
+    bad)    check_bad_cases ;;
+    all)    check_design; check_bad_cases ;;
+esac
+echo "cfg crossing: $mode passed in $((SECONDS - began)) s"
