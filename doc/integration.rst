@@ -239,7 +239,9 @@ the compute side at 1.111 ns (900 MHz), and ``pclk`` the APB registers at
 10 ns, asynchronous to ``clk`` (Quagga-ABW Block Specification,
 section 8). Configuration and status cross between them by a handshake
 behind two-flop synchronizers, so the chip needs no relation between
-the two.
+the two beyond the limit of the specification, section 8: ``pclk`` runs
+at any phase to ``clk``, at up to one fifth of its frequency, and may
+stop between APB transfers.
 
 The table below gives the delay from the ``clk`` port to the flops of
 both levels, and the spread of the port registers around their mean.
@@ -263,14 +265,9 @@ clock from the mean arrival of all 4,249 port registers on ``clk``. The
 skew. The clock slew at the flops is at most 51.8 ps at TT, against a
 limit of 60 ps (R032).
 
-The chip's clock tree must balance the neighbours to the specification's
-cap on insertion, 595 ps from the ``clk`` port, not to a measured figure,
-so that a later layout of the block within the cap changes nothing
-outside it. At SS the port registers are clocked 97.1 ps ahead of the
-cap (R032). This offset must be counted in the chip's timing of every
-port. It shortens the setup path of an input and the hold margin of an
-output, and lengthens the setup path of an output and the hold margin
-of an input.
+The chip's clock tree balances the matrix engine and the memory fabric
+to the mean arrival at the port registers in the table above, from
+which every budget of section 5 counts.
 
 5 Port budgets
 ==============
@@ -340,9 +337,10 @@ order. While the logic behind a port is in reset, ``ql_ready``,
 ``kv_ready`` and ``pready`` are low, and so are ``gr_valid`` and
 ``sg_valid``.
 
-A compute reset alone (``rst_n``) clears every compute register: the
-pipeline, the bank states, both egress units, the score-gradient credit
-counter and the query block state, which returns to EMPTY. The SRAM
+A compute reset alone (``rst_n``) clears every compute register but
+the configuration receiver's handshake state: the pipeline, the bank
+states, both egress units, the score-gradient credit counter and the
+query block state, which returns to EMPTY. The SRAM
 contents stay, but the block must be loaded again. The compute side then
 asks the APB side for the whole register set, and the first row of the
 next block waits until it has been taken. The credit counter restarts
@@ -352,10 +350,10 @@ every compute reset. Every credit from the edge that first samples
 
 An APB reset alone (``presetn``) returns the registers to their reset
 values, and the APB side then sends that set to the compute side. A
-block already running keeps the set that it took at its first row. The
-first row of the next block, and a row with ``kv_first`` inside a
-running block, wait until the APB side has left reset and the reset set
-has been taken.
+block already running keeps the set that it took at its first row or
+its last ``kv_first`` row. The first row of the next block, and a row
+with ``kv_first`` inside a running block, wait until the APB side has
+left reset and the reset set has been taken.
 
 7 Scan
 ======

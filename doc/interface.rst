@@ -110,10 +110,11 @@ every 8 cycles. A full load of 1,024 query beats and 32 L/D beats takes at
 least 2,304 cycles.
 
 A key row whose 24 beats were accepted before the ``ql_last`` handshake sends
-its first score-gradient beat 44 cycles after that handshake when the last
-beat is a query beat, and 50 cycles after it when the last beat is an L/D
-beat. Both figures are one cycle longer when the handshake falls in slot cycle
-0 (specification, section 3.2), because a row starts only in slot cycle 0.
+its first score-gradient beat 44 cycles after that handshake, counted to the
+edge at which the receiver samples it, when the last beat is a query beat,
+and 50 cycles after it when the last beat is an L/D beat. Both figures are
+one cycle longer when the handshake falls in slot cycle 0 (specification,
+section 3.2), because a row starts only in slot cycle 0.
 They hold when every earlier score-gradient beat has been sent, the block
 holds a credit, the set has been taken since the last reset of either domain,
 and neither reset is asserted in between. After a query beat, ``kv_ready``
@@ -196,8 +197,8 @@ WINDOW exists from release 1.1. Release 1.0 has no WINDOW register, and
 there offset 0x018 is an error offset.
 
 Unused bits read as 0 and ignore writes. An access to offset 0x01C or above,
-or a write to STATUS, completes with ``pslverr`` = 1, changes nothing and
-reads 0.
+or a write to STATUS, completes after two wait states with ``pslverr`` = 1,
+changes nothing and reads 0.
 
 CONTROL holds only MASK_EN. Its reserved bits [31:1] ignore writes, so
 software may write any value to them. There is no window enable bit, and
@@ -224,8 +225,9 @@ A read of CONTROL, SCALE_C, SCALE_G, Q_BASE, K_BASE or WINDOW returns the
 APB side's value and completes after two wait states. A write, and a read of
 STATUS, completes once the compute side has taken the set or returned its
 status, which takes a number of ``pclk`` cycles that depends on the clock
-ratio (about 6). While the compute domain is in reset, a write or STATUS read
-waits until it leaves reset.
+ratio (about 6). A write or STATUS read that reaches the compute domain while
+it is in reset waits until it leaves reset. A STATUS read that the compute
+side answered before its reset returns that answer (section 5).
 
 4 Key rows, blocks and configuration
 ====================================
@@ -285,7 +287,16 @@ when its setup phase does.
                                                        taken in order
    compute reset during traffic                        beats in flight are dropped, the block returns to
                                                        EMPTY and must be loaded again, the credit counter
-                                                       is zero, the set is sent again
+                                                       is zero, the set is sent again. A compute reset
+                                                       may lose the words of load beats accepted in the
+                                                       16 cycles before the edge that first samples
+                                                       ``rst_n`` low. Every other word keeps its contents
+   STATUS read and a compute reset                     a read that the compute side answered before its
+                                                       reset returns that word, and a read that reaches
+                                                       it during the reset waits and returns a word taken
+                                                       after it
+   STATUS read and the set sent again after a compute  CONFIG_TAKEN reads 0 or 1. The order is free
+   reset
    compute reset with a window active                  as above. The pending and active W are cleared to
                                                        0, and WINDOW keeps its value. The APB side sends
                                                        its set again, and the next block-start row waits

@@ -408,9 +408,9 @@ key rows since the compute reset.
   done and its last drain word has been read. A partial beat is written only
   when its bank is free (DR-1).
 - A row starts when its 24 beats have been written, the query block is
-  loaded, and (for the first row of a block) the configuration has been
-  taken. Its first triple then follows the previous row's last triple with
-  no gap.
+  loaded, and (for a row that starts a block or carries ``kv_first``) the
+  configuration has been taken. Its first triple then follows the previous
+  row's last triple with no gap.
 
 The query SRAMs hold one query block at a time. The load window follows the
 state machine below, which settles the order of loads and key rows.
@@ -500,9 +500,10 @@ Both resets are synchronous and active low at the ports.
    ``presetn``  edge register, then the APB registers             1
    ===========  ================================================  =============
 
-A compute reset alone clears every compute register: the pipeline, the banks'
-states, both egress units, the credit counter and the query block state,
-which returns to EMPTY. The pending and active sets return to their reset
+A compute reset alone clears every compute register but the handshake state
+of the configuration receiver (section 6): the pipeline, the banks' states,
+both egress units, the credit counter and the query block state, which
+returns to EMPTY. The pending and active sets return to their reset
 values, so W is 0 on the compute side, while WINDOW keeps its value. SRAM
 contents stay, but the block must be loaded again. The compute side then
 asks the APB side for the whole register set, and the first row of the next
@@ -520,7 +521,8 @@ already running keeps the values it took at its first row or last
 waits until the APB side has left reset and its set has been taken, so no
 block runs with a set that software can no longer read back (design review,
 S-5). A row with ``kv_first`` inside a running block, which also takes a
-set, waits in the same way and takes the reset set.
+set, waits in the same way and takes the reset set. STATUS is compute-side
+state, and an APB reset leaves it unchanged.
 
 At power-up both resets are asserted together for at least four cycles of
 their own clocks, and a reset asserted alone also lasts at least four cycles
@@ -529,7 +531,10 @@ side takes no set until the APB side has left reset and sent one.
 
 While the logic behind a port is in reset the port accepts nothing:
 ``ql_ready``, ``kv_ready`` and ``pready`` are low, and ``gr_valid`` and
-``sg_valid`` are low.
+``sg_valid`` are low. ``ql_ready``, ``kv_ready`` and ``gr_valid`` are low
+from the first edge after the one that first samples ``rst_n`` low, and
+``sg_valid`` from the second. The ready outputs rise at the earliest at the
+second edge after the one that first samples ``rst_n`` high.
 
 6 Configuration crossing
 ========================
@@ -540,7 +545,12 @@ The APB side holds the whole set (CONTROL, SCALE_C, SCALE_G, Q_BASE, K_BASE,
 WINDOW) stable while its request is high. The compute side copies it into its
 pending set when the synchronized request rises, and raises its acknowledge.
 A status read uses the same handshake, and the compute side holds its status
-word stable while its acknowledge is high.
+word stable while its acknowledge is high. The acknowledge, its request
+synchronizer and the status word keep their state through a compute reset.
+In reset the compute side takes nothing, and its acknowledge falls only with
+the request. A read that the compute side answered before its reset therefore
+returns the word of that acknowledge, and a read that reaches it during the
+reset is answered with a word taken after it.
 
 The APB side sends the set after each APB write, after its own reset, and
 whenever the compute side signals, through a synchronizer, that it holds no
@@ -616,6 +626,10 @@ drives zero, so the top merges the eight ports with an OR.
    clk      clk       1.111 ns   compute, 900 MHz
    pclk     pclk      10 ns      APB, asynchronous to clk
    =======  ========  =========  ================================================
+
+``pclk`` may have any phase to ``clk``, at up to one fifth of its frequency,
+and may stop between APB transfers. Blocks keep running, and a set that the
+compute side asks for is sent once ``pclk`` runs again.
 
 Mode ``func`` times both clocks at their periods. Mode ``shift`` times both at
 10 ns with ``scan_en`` held at 1 by case analysis. Every flop uses a
