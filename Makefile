@@ -971,8 +971,8 @@ ci-early-top: $(WIN_SYN_NET) $(TLP_SRC)/applied
 ci-reset:
 	scripts/reset_xcheck.sh all
 
-# STATUS reads across a compute reset, on the sources of 1.0 and on the
-# patched copy of 1.1 and 1.2, each with its fault case
+# STATUS reads and writes across a reset of either side, on the sources
+# of 1.0 and on the patched copy of 1.1 and 1.2, with the fault cases
 cfg-crossing: $(WIN_SRC)/applied
 	scripts/cfg_crossing.sh all
 	scripts/cfg_crossing.sh all $(WIN_SRC)

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
-# cfg_crossing.sh  STATUS reads across a compute reset, and bad case
+# cfg_crossing.sh  Configuration crossing across both resets, and bad cases
 # ----------------------------------------------------------------------
 set -euo pipefail
 
@@ -42,8 +42,7 @@ else
     work_root=$build/$(printf '%s' "${source_root#"$root"/}" | tr -c 'A-Za-z0-9_-' '_')
 fi
 
-receiver=rtl/top/quagga_cfg_receiver.sv
-top_files=(rtl/top/quagga_apb_regs.sv "$receiver")
+top_files=(rtl/top/quagga_apb_regs.sv rtl/top/quagga_cfg_receiver.sv)
 for file in "${top_files[@]}"; do
     [ -f "$source_root/$file" ] || fail "$source_root/$file is missing"
 done
@@ -78,19 +77,26 @@ check_design() {
 }
 
 # ----------------------------------------------------------------------
-# Bad case, which must fail with its own message
+# Bad cases, each of which must fail with its own message
 # ----------------------------------------------------------------------
 
-# name | sed file | message expected in the log
+# name | sed file | file it changes, from the source root | message expected in the log
 bad_cases=(
-    "ack_reset|tests/cases/cfg_crossing_ack_reset.sed|but the acknowledge that the APB side took"
+    "ack_reset|tests/cases/cfg_crossing_ack_reset.sed|rtl/top/quagga_cfg_receiver.sv|but the acknowledge that the APB side took"
+    "take_in_reset|tests/cases/cfg_crossing_take_in_reset.sed|rtl/top/quagga_cfg_receiver.sv|in reset, the pending set changed"
+    "ack_in_reset|tests/cases/cfg_crossing_ack_in_reset.sed|rtl/top/quagga_cfg_receiver.sv|the acknowledge rose in reset"
+    "q_base_untaken|tests/cases/cfg_crossing_q_base_untaken.sed|rtl/top/quagga_cfg_receiver.sv|but the APB side's set was"
+    "write_at_end|tests/cases/cfg_crossing_write_at_end.sed|rtl/top/quagga_apb_regs.sv|while cfg_req was high"
+    "no_reset_send|tests/cases/cfg_crossing_no_reset_send.sed|rtl/top/quagga_apb_regs.sv|after settling, the pending set"
 )
 
 check_bad_cases() {
-    local entry name sed_file expected
+    local entry name sed_file changed expected
     for entry in "${bad_cases[@]}"; do
-        IFS='|' read -r name sed_file expected <<< "$entry"
-        prepare_case "$name" "$work_root/$name" "$root/$sed_file" "$source_root/$receiver"
+        IFS='|' read -r name sed_file changed expected <<< "$entry"
+        [[ " ${top_files[*]} " == *" $changed "* ]] \
+            || fail "$name: $changed is not one of the sources of the bench"
+        prepare_case "$name" "$work_root/$name" "$root/$sed_file" "$source_root/$changed"
         run_prepared "$name" "$work_root/$name" unknown
         expect_failure "$name" "$work_root/$name" "$expected"
     done
