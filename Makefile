@@ -383,13 +383,38 @@ TOP_SDC  = constraints/quagga_abw.sdc
 TOP_SYN_NET = $(TOP_SYN)/quagga_abw.v
 TOP_NET    ?= $(TOP_SYN_NET)
 
+# Release 1.0 is laid out as it was released, with the configuration
+# receiver before its mend, so that the ECOs of 1.1 and 1.2 start from
+# the routed top that they were made on. The patch turns the mended
+# receiver back in a copy, and the window ECO brings the mend into the
+# layout of 1.1 together with the window.
+REL_SRC     = $(TOP)/src
+REL_PATCHES = eco/receiver_1_0.patch
+REL_TOP_RTL = $(patsubst %,$(REL_SRC)/%,$(filter rtl/top/%,$(TOP_RTL))) $(filter-out rtl/top/%,$(TOP_RTL))
+
+$(TOP_HASH)/src: FORCE
+	$(call stamp,$@,$(TOP_RTL) $(REL_PATCHES),$(REL_PATCHES))
+
+$(REL_SRC)/applied: $(TOP_HASH)/src
+	rm -rf $(REL_SRC)
+	mkdir -p $(REL_SRC)/rtl
+	cp -r rtl/top $(REL_SRC)/rtl/top
+	for patch in $(REL_PATCHES); do \
+	    patch -d $(REL_SRC) -p1 --no-backup-if-mismatch < $$patch > /dev/null \
+	        || { echo "release 1.0: $$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+.PHONY: released-src
+released-src: $(REL_SRC)/applied
+
 # The tile is a black box here until its own views are written.
-$(TOP_HASH)/synth: FORCE
-	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(TOP_RTL) $(TOOL_VERSIONS))
+$(TOP_HASH)/synth: $(REL_SRC)/applied FORCE
+	$(call stamp,$@,$(REL_TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(REL_TOP_RTL) $(TOOL_VERSIONS))
 
 $(TOP_SYN_NET): $(TOP_HASH)/synth
 	@mkdir -p $(TOP_SYN)
-	printf '%s\n' $(TOP_RTL) > $(TOP_SYN)/files.f
+	printf '%s\n' $(REL_TOP_RTL) > $(TOP_SYN)/files.f
 	$(call synthesize,quagga_abw,$(TOP_SYN)/files.f,$(TOP_SDC),$(TOP_SYN),quagga_tile,$(TOP_SRAM_LIB))
 
 .PHONY: synth-top
