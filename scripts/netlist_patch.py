@@ -7,7 +7,10 @@ changed RTL, and write the cells that the layout must gain as a Tcl file
 for the ECO script.
 
 Every register, clock gate and port keeps its name from one synthesis to
-the next, gate names and the structure of unchanged logic do not. Both
+the next, gate names and the structure of unchanged logic do not. A
+register whose reset or enable changed keeps its RTL name but gets
+another suffix of the flop's kind; it is taken as the released register
+and renamed in the layout. Both
 netlists are therefore simulated on the same random values of their named
 leaves (registers, clock gates, ports, macro outputs), 2^16 patterns at
 once, and each net is known by its value vector. A data input (register
@@ -185,6 +188,15 @@ class Netlist:
                     self.driver[net] = (name, pin)
         self.signatures = {}
 
+    def rename(self, name, to):
+        """Give a cell the name that it has in the other netlist"""
+        self.cells[to] = self.cells.pop(name)
+        for net, (driver, pin) in self.driver.items():
+            if driver == name:
+                self.driver[net] = (to, pin)
+        for net, loads in self.loads.items():
+            self.loads[net] = [(to if load == name else load, pin) for load, pin in loads]
+
     def kind(self, name):
         master = self.cells[name][0]
         if self.cells[name][2]:
@@ -345,6 +357,22 @@ def main():
     # Registers, clock gates and macros must keep their names and clocks.
     def named(netlist):
         return {name for name in netlist.cells if netlist.kind(name) != "logic"}
+
+    # A register that is gone and one that is new with the same RTL name,
+    # without the suffix of the flop's kind, are one register.
+    def rtl_name(name):
+        return name.rsplit("$", 1)[0] if "$" in name else name
+    gone = {}
+    for name in named(old) - named(new):
+        if old.kind(name) == "register":
+            gone.setdefault(rtl_name(name), []).append(name)
+    renamed = []
+    for name in sorted(named(new) - named(old)):
+        candidates = gone.get(rtl_name(name), [])
+        if new.kind(name) == "register" and len(candidates) == 1:
+            renamed.append((candidates[0], name))
+            new.rename(name, candidates[0])
+
     removed = named(old) - named(new)
     if removed:
         raise SystemExit(f"netlist_patch: cells gone from the changed netlist: {sorted(removed)[:10]}")
@@ -461,18 +489,25 @@ def main():
         out.write("}\n\nset patch_sinks {\n")
         for key, ref in sink_lines:
             out.write(f"    {{{tcl_word(key[0])} {tcl_word(key[1])} {{{' '.join(tcl_word(part) for part in ref)}}}}}\n")
+        out.write("}\n\nset patch_renamed {\n")
+        for released, changed_name in renamed:
+            out.write(f"    {{{tcl_word(released)} {tcl_word(changed_name)}}}\n")
         out.write("}\n")
 
     with open(arguments.report, "w") as report:
         report.write(f"released netlist  {arguments.released}\n")
         report.write(f"changed netlist   {arguments.changed}\n\n")
         report.write(f"named cells added {len(added)}\n")
+        report.write(f"registers renamed {len(renamed)}\n")
         report.write(f"sinks proved      {proofs}\n")
         report.write(f"sinks changed     {len(changed)}\n")
         report.write(f"gates inserted    {len(new_cells)}\n")
         report.write("\nchanged sinks\n")
         for key in changed:
             report.write(f"  {key[0]} {key[1]}\n")
+        report.write("\nregisters renamed\n")
+        for released, changed_name in renamed:
+            report.write(f"  {released} -> {changed_name}\n")
         report.write("\nnamed cells added\n")
         for name, master, _ in added_lines:
             report.write(f"  {master:24s} {name}\n")
@@ -482,7 +517,8 @@ def main():
         report.write("\ngates inserted by cell\n")
         for master, count in sorted(by_master.items()):
             report.write(f"  {master:24s} {count}\n")
-    print(f"netlist_patch: {len(added)} named cells added, {len(changed)} sinks changed, "
+    print(f"netlist_patch: {len(added)} named cells added, {len(renamed)} registers renamed, "
+          f"{len(changed)} sinks changed, "
           f"{len(new_cells)} gates inserted")
 
 

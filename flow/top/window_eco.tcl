@@ -31,7 +31,7 @@ global_route -start_incremental
 # Patch
 # ----------------------------------------------------------------------
 
-# patch_named, patch_cells and patch_sinks, written from the two
+# patch_named, patch_cells, patch_sinks and patch_renamed, written from the two
 # synthesized netlists by scripts/netlist_patch.py
 source $::env(WINDOW_PATCH)
 
@@ -108,6 +108,22 @@ foreach entry $patch_sinks {
     incr sinks_moved
 }
 puts "Window ECO: $sinks_moved released pins moved to new logic"
+
+# Registers whose reset or enable changed take their new synthesized
+# name, so that the final netlist and the changed one name them alike.
+# They stay released cells under that name, for the placement locks, the
+# scan chains and the nets to route below.
+foreach entry $patch_renamed {
+    lassign $entry released changed
+    set inst [window_find_inst $released]
+    set old_name [$inst getName]
+    if {![$inst rename [window_db_name $changed]]} {
+        error "window ECO: $released cannot be renamed $changed"
+    }
+    dict set before [$inst getName] [dict get $before $old_name]
+    dict unset before $old_name
+}
+puts "Window ECO: [llength $patch_renamed] registers renamed"
 
 # ----------------------------------------------------------------------
 # Places of the new cells
