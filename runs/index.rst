@@ -61,6 +61,8 @@ something have a record (.rst) of the name given, beside this file.
    R040  quagga_abw   sign-off      +16.9     n/a       +7.8    n/a       0      23,774   148,142 die   897af89  r040_power_eco
    R041  quagga_tile  sign-off      +16.7     n/a       +10.7   n/a       0      24,261   12,345 die    06ff3b8  r041_release
    R041  quagga_abw   sign-off      +16.9     n/a       +7.8    n/a       0      23,774   148,142 die   06ff3b8  r041_release
+   R042  quagga_abw   route         n/a       n/a       n/a     n/a       837    n/a      148,142 die   23a8f15  r042_mended_layout
+   R043  quagga_abw   window patch  n/a       n/a       n/a     n/a       n/a    n/a      148,142 die   f291d8e  r043_window_patch_names
    ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ============================
 
 Hold is the worst at FF. From R005 on, slacks are with the built clock
@@ -97,4 +99,8 @@ the 1.2 top, the power ECO on the 1.1 top, signed off with
 configuration of 38d0a98, which adds only the bounds on the ECO's
 changes. R041 is the release run of 1.2 from a
 fresh checkout: every sign-off passed at its release bars, and one
-check of release 1.1 failed on a fault case of 1.2.
+check of release 1.1 failed on a fault case of 1.2. R042 laid out the
+1.0 top again from the sources with the mended configuration receiver
+and was stopped when the route of its timing ECO did not close. R043
+laid out the 1.0 top as released and was stopped when the window patch
+refused the mended receiver's renamed registers.
