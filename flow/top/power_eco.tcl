@@ -66,7 +66,7 @@ power_place_and_route $before 0
 # state that the last one routed, and the loop ends on a round that finds
 # nothing to change.
 proc power_round {round} {
-    global setup_margin hold_aim slew_margin tile_slew_margin strong_buffer keep
+    global setup_margin split_slack hold_aim slew_margin tile_slew_margin strong_buffer keep
     global_route -start_incremental
     set before [eco_cell_state]
 
@@ -79,7 +79,7 @@ proc power_round {round} {
         global_route -end_incremental
         return 0
     }
-    eco_split_nets $slew_nets $strong_buffer [expr {4 * $setup_margin}]
+    eco_split_nets $slew_nets $strong_buffer $split_slack
     eco_figures slew_$round
 
     if {[power_hold_slack] < $hold_aim} {

@@ -23,7 +23,11 @@ proc power_open {odb sdc} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_propagated_clock [all_clocks]
     set_dont_use $::env(DONT_USE_CELLS)
-    set ::setup_margin     20
+    # Sign-off read a tile output path into the gradient egress at +5.8 ps
+    # where this timer read more than +19.4 ps (R044), so setup is sized
+    # up to 30 ps. Slew splits keep the least slack of a 20 ps margin.
+    set ::setup_margin     30
+    set ::split_slack      80
     set ::hold_aim         12
     set ::recovery_floor   25
     set ::removal_margin   16
