@@ -63,6 +63,8 @@ something have a record (.rst) of the name given, beside this file.
    R041  quagga_abw   sign-off      +16.9     n/a       +7.8    n/a       0      23,774   148,142 die   06ff3b8  r041_release
    R042  quagga_abw   route         n/a       n/a       n/a     n/a       837    n/a      148,142 die   23a8f15  r042_mended_layout
    R043  quagga_abw   window patch  n/a       n/a       n/a     n/a       n/a    n/a      148,142 die   f291d8e  r043_window_patch_names
+   R044  quagga_tile  sign-off      +16.7     n/a       +10.7   n/a       0      24,261   12,345 die    e6a956f  r044_release
+   R044  quagga_abw   sign-off      +5.8      n/a       +7.0    n/a       0      23,645   148,142 die   e6a956f  r044_release
    ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ============================
 
 Hold is the worst at FF. From R005 on, slacks are with the built clock
@@ -103,4 +105,6 @@ check of release 1.1 failed on a fault case of 1.2. R042 laid out the
 1.0 top again from the sources with the mended configuration receiver
 and was stopped when the route of its timing ECO did not close. R043
 laid out the 1.0 top as released and was stopped when the window patch
-refused the mended receiver's renamed registers.
+refused the mended receiver's renamed registers. R044 is the release run
+of commit e6a956f: four sign-offs passed at their release bars, and the
+1.2 top failed its own setup goal of +10 ps with +5.8 ps.
