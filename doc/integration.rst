@@ -244,26 +244,27 @@ at any phase to ``clk``, at up to one fifth of its frequency, and may
 stop between APB transfers.
 
 The table below gives the delay from the ``clk`` port to the flops of
-both levels, and the spread of the port registers around their mean.
-Insertion is read from the flat timing of both levels, which times every
-flop of the tiles and of the top, clock gates and SRAMs left out.
+both levels, and the spread of the port registers around their mean,
+for the top of release 1.2 (run R044). Insertion is read from the flat
+timing of both levels, which times every flop of the tiles and of the
+top, clock gates and SRAMs left out, and the port-register figures from
+sign-off.
 
 .. table:: Clock figures of clk
 
    =======================================  ===================  ===================  ==========
    Figure                                   SS                   FF                   Run
    =======================================  ===================  ===================  ==========
-   insertion, port to every flop            474.4 to 562.8 ps    292.2 to 361.3 ps    R032
-   spread over all flops (at most 100 ps)   88.5 ps              69.1 ps              R032
-   mean arrival at the port registers       497.9 ps             302.7 ps             R032
-   port-register skew (at most 55.55 ps)    42.40 ps             42.38 ps             R032
+   insertion, port to every flop            472.6 to 562.0 ps    288.5 to 361.5 ps    R044
+   spread over all flops (at most 100 ps)   89.4 ps              73.1 ps              R044
+   mean arrival at the port registers       497.5 ps             302.4 ps             R044
+   port-register skew (at most 55.55 ps)    42.5 ps              not read             R044
    =======================================  ===================  ===================  ==========
 
 The port-register skew is the largest distance of a port register's
-clock from the mean arrival of all 4,249 port registers on ``clk``. The
-``pclk`` registers arrive at a mean of 155.8 ps at SS, with 1.4 ps of
-skew. The clock slew at the flops is at most 51.8 ps at TT, against a
-limit of 60 ps (R032).
+clock from the mean arrival of the port registers on ``clk``. The
+``pclk`` registers arrive at a mean of 155.2 ps at SS. The clock slew
+at the flops is at most 50.0 ps at TT, against a limit of 60 ps (R044).
 
 The chip's clock tree balances the matrix engine and the memory fabric
 to the mean arrival at the port registers in the table above, from
@@ -585,3 +586,12 @@ The timing model of release 1.2 differs from the routed netlist by at
 most 4.2 ps at the ports at SS and 3.8 ps at FF, and reads the inputs'
 hold up to 3.9 ps optimistic at SS and 3.7 ps at FF
 (``make views-compare-power``, R040), as in release 1.1.
+
+The top of 1.2 that ``make`` builds since commit e6a956f also carries
+the mended configuration receiver (Quagga-ABW Block Specification,
+section 6), inserted by the window ECO of 1.1. Nothing changes at its
+pins. In its release run R044 it draws 120.77 mW, its own share is
+14.57 mW, hold at FF is +7.0 ps and setup at SS +5.8 ps, under the
+release's goal of +10 ps. Its flat timing passes at SS and FF, and the
+stall and broadcast paths keep +30.7 ps and +19.5 ps of setup at SS
+(``doc/flat_timing_report.rst``, R044).
