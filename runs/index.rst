@@ -65,6 +65,7 @@ something have a record (.rst) of the name given, beside this file.
    R043  quagga_abw   window patch  n/a       n/a       n/a     n/a       n/a    n/a      148,142 die   f291d8e  r043_window_patch_names
    R044  quagga_tile  sign-off      +16.7     n/a       +10.7   n/a       0      24,261   12,345 die    e6a956f  r044_release
    R044  quagga_abw   sign-off      +5.8      n/a       +7.0    n/a       0      23,645   148,142 die   e6a956f  r044_release
+   R045  quagga_abw   sign-off      +25.5     n/a       +7.4    n/a       0      23,645   148,142 die   d625370  r045_power_margin
    ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ============================
 
 Hold is the worst at FF. From R005 on, slacks are with the built clock
@@ -107,4 +108,6 @@ and was stopped when the route of its timing ECO did not close. R043
 laid out the 1.0 top as released and was stopped when the window patch
 refused the mended receiver's renamed registers. R044 is the release run
 of commit e6a956f: four sign-offs passed at their release bars, and the
-1.2 top failed its own setup goal of +10 ps with +5.8 ps.
+1.2 top failed its own setup goal of +10 ps with +5.8 ps. R045 runs the
+power ECO of d625370 on R044's 1.1 top and signs off the 1.2 top in
+two partial runs, which together leave its bounds on changes unjudged.
