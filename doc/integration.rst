@@ -245,7 +245,7 @@ stop between APB transfers.
 
 The table below gives the delay from the ``clk`` port to the flops of
 both levels, and the spread of the port registers around their mean,
-for the top of release 1.2 (run R044). Insertion is read from the flat
+for the top of release 1.2 (run R046). Insertion is read from the flat
 timing of both levels, which times every flop of the tiles and of the
 top, clock gates and SRAMs left out, and the port-register figures from
 sign-off.
@@ -255,16 +255,16 @@ sign-off.
    =======================================  ===================  ===================  ==========
    Figure                                   SS                   FF                   Run
    =======================================  ===================  ===================  ==========
-   insertion, port to every flop            472.6 to 562.0 ps    288.5 to 361.5 ps    R044
-   spread over all flops (at most 100 ps)   89.4 ps              73.1 ps              R044
-   mean arrival at the port registers       497.5 ps             302.4 ps             R044
-   port-register skew (at most 55.55 ps)    42.5 ps              not read             R044
+   insertion, port to every flop            473.7 to 563.2 ps    293.2 to 361.4 ps    R046
+   spread over all flops (at most 100 ps)   89.5 ps              68.2 ps              R046
+   mean arrival at the port registers       498.2 ps             303.1 ps             R046
+   port-register skew (at most 55.55 ps)    41.8 ps              not read             R046
    =======================================  ===================  ===================  ==========
 
 The port-register skew is the largest distance of a port register's
 clock from the mean arrival of the port registers on ``clk``. The
 ``pclk`` registers arrive at a mean of 155.2 ps at SS. The clock slew
-at the flops is at most 50.0 ps at TT, against a limit of 60 ps (R044).
+at the flops is at most 48.4 ps at TT, against a limit of 60 ps (R046).
 
 The chip's clock tree balances the matrix engine and the memory fabric
 to the mean arrival at the port registers in the table above, from
@@ -529,7 +529,7 @@ inputs' hold up to 3.9 ps optimistic at SS and 3.7 ps at FF.
 ==============
 
 Release 1.2 draws less power on the workload at the same clock,
-function, pins, outline and limits as release 1.1 (runs R039 and R040).
+function, pins, outline and limits as release 1.1 (runs R039 and R046).
 The software sees no change: the registers, their offsets and their
 reset values are those of release 1.1. Nothing changes at the pins of
 either level: the block's LEF has the 1,328 pins with 1,401 shapes of
@@ -549,17 +549,17 @@ for the block and ``build/tile_lp/views`` for the tile.
 .. table:: Release 1.2 against release 1.1
 
    =======================================  ==============  ==============
-   Figure                                   1.1 (R035)      1.2 (R040)
+   Figure                                   1.1 (R035)      1.2 (R046)
    =======================================  ==============  ==============
    power (workload, TT)                     132.5 mW        120.8 mW
    each tile, at its own sign-off           14.35 mW        13.09 mW
-   the top's own share                      16.23 mW        14.61 mW
-   setup at SS (sign-off)                   +10.8 ps        +16.9 ps
-   hold at FF (sign-off)                    +0.5 ps         +7.8 ps
+   the top's own share                      16.23 mW        14.58 mW
+   setup at SS (sign-off)                   +10.8 ps        +25.5 ps
+   hold at FF (sign-off)                    +0.5 ps         +7.4 ps
    setup at SS (flat timing)                +20.2 ps        +0.7 ps
-   hold at SS and FF (flat timing)          +5.4, +6.1 ps   +19.7, +12.1 ps
-   insertion at SS, port to every flop      474.5-563.1 ps  474.7-562.8 ps
-   spread over all flops, SS and FF         88.5, 69.1 ps   88.0, 73.6 ps
+   hold at SS and FF (flat timing)          +5.4, +6.1 ps   +13.0, +12.1 ps
+   insertion at SS, port to every flop      474.5-563.1 ps  473.7-563.2 ps
+   spread over all flops, SS and FF         88.5, 69.1 ps   89.5, 68.2 ps
    IR drop, VDD and VSS                     1.26%, 1.04%    1.15%, 0.95%
    top scan chains, clk flops               285 or 286      285 or 286
    top scan chain, pclk flops               203             203
@@ -575,23 +575,19 @@ than 80 ps to spare at the top), and the tile's minimum period
 (+24.2 ps, to 954 ps), by ``make arcs-tile-lp`` (R039).
 
 Flat timing reads the block's worst setup at SS at +0.7 ps, on a path
-inside ``u_tile5``'s accumulator that the 1.2 tile's own sign-off reads
-at +16.65 ps: in the flat session that path's launch clock comes
-33.6 ps after its capture clock, once the common part is taken off. It
-passes, but a chip that times the block flat keeps less than a
-picosecond on it at SS. The stall and broadcast paths keep +32.0 ps and
-+21.5 ps of setup at SS (``doc/flat_timing_report.rst``, R040).
+inside the accumulator of ``u_tile2``, ``u_tile5`` and ``u_tile6`` alike
+that the 1.2 tile's own sign-off reads at +16.65 ps: in the flat session
+that path's launch clock comes 33.6 ps after its capture clock, once the
+common part is taken off. It passes, but a chip that times the block
+flat keeps less than a picosecond on it at SS. The stall and broadcast
+paths keep +34.1 ps and +32.8 ps of setup at SS
+(``doc/flat_timing_report.rst``, R046).
 
 The timing model of release 1.2 differs from the routed netlist by at
-most 4.2 ps at the ports at SS and 3.8 ps at FF, and reads the inputs'
-hold up to 3.9 ps optimistic at SS and 3.7 ps at FF
-(``make views-compare-power``, R040), as in release 1.1.
+most 4.1 ps at the ports at SS and 3.8 ps at FF, and reads the inputs'
+hold up to 3.9 ps optimistic at SS and 3.8 ps at FF
+(``make views-compare-power``, R046), as in release 1.1.
 
-The top of 1.2 that ``make`` builds since commit e6a956f also carries
-the mended configuration receiver (Quagga-ABW Block Specification,
-section 6), inserted by the window ECO of 1.1. Nothing changes at its
-pins. In its release run R044 it draws 120.77 mW, its own share is
-14.57 mW, hold at FF is +7.0 ps and setup at SS +5.8 ps, under the
-release's goal of +10 ps. Its flat timing passes at SS and FF, and the
-stall and broadcast paths keep +30.7 ps and +19.5 ps of setup at SS
-(``doc/flat_timing_report.rst``, R044).
+The top of 1.2 carries the mended configuration receiver (Quagga-ABW
+Block Specification, section 6), which the window ECO of 1.1 inserts.
+Nothing changes at its pins.

@@ -66,6 +66,8 @@ something have a record (.rst) of the name given, beside this file.
    R044  quagga_tile  sign-off      +16.7     n/a       +10.7   n/a       0      24,261   12,345 die    e6a956f  r044_release
    R044  quagga_abw   sign-off      +5.8      n/a       +7.0    n/a       0      23,645   148,142 die   e6a956f  r044_release
    R045  quagga_abw   sign-off      +25.5     n/a       +7.4    n/a       0      23,645   148,142 die   d625370  r045_power_margin
+   R046  quagga_tile  sign-off      +16.7     n/a       +10.7   n/a       0      24,261   12,345 die    6016eb3  r046_release
+   R046  quagga_abw   sign-off      +25.5     n/a       +7.4    n/a       0      23,645   148,142 die   6016eb3  r046_release
    ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ============================
 
 Hold is the worst at FF. From R005 on, slacks are with the built clock
@@ -111,3 +113,6 @@ of commit e6a956f: four sign-offs passed at their release bars, and the
 1.2 top failed its own setup goal of +10 ps with +5.8 ps. R045 runs the
 power ECO of d625370 on R044's 1.1 top and signs off the 1.2 top in
 two partial runs, which together leave its bounds on changes unjudged.
+R046 is the release run of commit 6016eb3, whose build inputs are
+d625370's: all five sign-offs passed at their release bars, and all
+38 steps passed.
