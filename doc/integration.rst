@@ -349,10 +349,10 @@ at zero, so the score-gradient receiver must return its full depth after
 every compute reset. Every credit from the edge that first samples
 ``rst_n`` high onwards is counted.
 
-An APB reset alone (``presetn``) returns the registers to their reset
-values, and the APB side then sends that set to the compute side. A
-block already running keeps the set that it took at its first row or
-its last ``kv_first`` row. The first row of the next block, and a row
+An APB reset alone (``presetn``) returns the registers but STATUS to
+their reset values, and the APB side then sends that set to the compute
+side. A block already running keeps the set that it took at its first
+row or its last ``kv_first`` row. The first row of the next block, and a row
 with ``kv_first`` inside a running block, wait until the APB side has
 left reset and the reset set has been taken.
 
