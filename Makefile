@@ -741,97 +741,38 @@ flat-timing-report: $(FLAT)/flat_slow.rpt $(FLAT)/flat_fast.rpt
 # Hand-off and sign-off
 # ----------------------------------------------------------------------
 
-# The hand-off views of both levels: GDS, netlist, SPEF, SDC and DEF of
-# the top after its ECO, and the tile's views with its LEF and Liberty.
-TOP_HANDOFF_DIR = $(TOP)/handoff
-TOP_HANDOFF     = $(foreach kind,gds v spef sdc def,$(TOP_HANDOFF_DIR)/quagga_abw.$(kind))
-
-$(TOP_HANDOFF) &: $(ECO_RES)/6_final.gds
-	@mkdir -p $(TOP_HANDOFF_DIR)
-	$(foreach kind,gds v spef sdc def,cp $(ECO_RES)/6_final.$(kind) $(TOP_HANDOFF_DIR)/quagga_abw.$(kind);)
-
-# Parasitics of each corner, constraints of each mode, and the LEF and
-# timing views of the top, as for the tile. The timing views come from the
-# routed top after its ECO with the routed tile's views, one corner a
-# session.
+# Release 1.0 is withdrawn, because its configuration receiver can lose
+# the STATUS word across a compute reset, so its top has no hand-off.
+# Its routed top stays as the base of the ECOs of 1.1 and 1.2, and only
+# its LEF is written, with the SPEF of SS that the LEF is written from,
+# as the reference of their pin comparison.
+TOP_BASE_VIEWS  = $(TOP)/base_views
 TOP_VIEW_LOG    = $(TOP)/views_logs
-TOP_SPEFS       = $(foreach corner,$(VIEW_CORNERS),$(TOP_HANDOFF_DIR)/quagga_abw_$(corner).spef)
-TOP_SDCS        = $(foreach mode,$(VIEW_MODES),$(TOP_HANDOFF_DIR)/quagga_abw_$(mode).sdc)
-TOP_VIEW_LIBS   = $(foreach corner,slow typ fast,$(TOP_HANDOFF_DIR)/quagga_abw_$(corner).lib)
-TOP_VIEW_INPUTS = $(ECO_RES)/6_final.odb $(TOP_SPEFS) $(ECO_TILE_LIBS) $(TOP_TCL)/views.tcl $(TOP_SDC)
+TOP_VIEW_INPUTS = $(ECO_RES)/6_final.odb $(TOP_BASE_VIEWS)/quagga_abw_SS.spef $(ECO_TILE_LIBS) \
+                  $(TOP_TCL)/views.tcl $(TOP_SDC)
 top_view_libs   = $(strip $(call view_cells,$(1)) $(TOP_SRAM_LIB) $(ECO_TILE_VIEWS)/quagga_tile_$(2).lib)
 
-$(TOP_SPEFS) $(TOP_SDCS) $(TOP_VIEW_LIBS) $(TOP_HANDOFF_DIR)/quagga_abw.lef $(TOP_HANDOFF_DIR)/views_check.rpt: \
-    private LAYOUT_THREADS = $(VIEW_THREADS)
+$(TOP_BASE_VIEWS)/quagga_abw_SS.spef $(TOP_BASE_VIEWS)/quagga_abw.lef: private LAYOUT_THREADS = $(VIEW_THREADS)
 
-$(TOP_HANDOFF_DIR)/quagga_abw_%.spef: $(ECO_RES)/6_final.odb scripts/extract_spef.tcl
-	@mkdir -p $(TOP_HANDOFF_DIR) $(TOP_VIEW_LOG)
+$(TOP_BASE_VIEWS)/quagga_abw_SS.spef: $(ECO_RES)/6_final.odb scripts/extract_spef.tcl
+	@mkdir -p $(TOP_BASE_VIEWS) $(TOP_VIEW_LOG)
 	rm -f $@
-	$(call timer_script,scripts/extract_spef.tcl,$(TOP_VIEW_LOG)/views_spef_$*.log,\
+	$(call timer_script,scripts/extract_spef.tcl,$(TOP_VIEW_LOG)/views_spef_SS.log,\
 	    SPEF_ODB=$< SPEF_RULES=$(VIEW_RULES) SPEF_OUT=$@)
 	@test -s $@
 
-$(TOP_HANDOFF_DIR)/quagga_abw_%.sdc: $(ECO_RES)/6_final.odb $(TOP_HANDOFF_DIR)/quagga_abw_SS.spef $(ECO_TILE_LIBS) \
-                                     scripts/mode_sdc.tcl $(TOP_SDC)
-	rm -f $@
-	$(call timer_script,scripts/mode_sdc.tcl,$(TOP_VIEW_LOG)/views_sdc_$*.log,\
-	    SDC_MODE=$* SDC_LIBS="$(call top_view_libs,SS,slow)" SDC_ODB=$< \
-	    SDC_SPEF=$(TOP_HANDOFF_DIR)/quagga_abw_SS.spef SDC_FILE=$(TOP_SDC) SDC_OUT=$@)
+$(TOP_BASE_VIEWS)/quagga_abw.lef: $(TOP_VIEW_INPUTS)
+	rm -f $@ $(TOP_BASE_VIEWS)/quagga_abw_slow.lib
+	$(call timer_script,$(TOP_TCL)/views.tcl,$(TOP_VIEW_LOG)/views_slow.log,\
+	    VIEWS_CORNER=slow VIEWS_LIBS="$(call top_view_libs,SS,slow)" \
+	    VIEWS_ODB=$(ECO_RES)/6_final.odb VIEWS_SPEF=$(TOP_BASE_VIEWS)/quagga_abw_SS.spef \
+	    VIEWS_SDC=$(TOP_SDC) VIEWS_DIR=$(TOP_BASE_VIEWS))
 	@test -s $@
 
-# $(call top_views,CORNER) writes the timing view of a flow corner, and the
-# LEF with the slow one.
-define top_views
-	$(call timer_script,$(TOP_TCL)/views.tcl,$(TOP_VIEW_LOG)/views_$(1).log,\
-	    VIEWS_CORNER=$(1) VIEWS_LIBS="$(call top_view_libs,$(VIEW_CODE_$(1)),$(1))" \
-	    VIEWS_ODB=$(ECO_RES)/6_final.odb VIEWS_SPEF=$(TOP_HANDOFF_DIR)/quagga_abw_$(VIEW_CODE_$(1)).spef \
-	    VIEWS_SDC=$(TOP_SDC) VIEWS_DIR=$(TOP_HANDOFF_DIR))
-endef
+.PHONY: all signoff base-lef-top
+all: handoff-tile handoff-window handoff-tile-lp handoff-power
 
-$(TOP_HANDOFF_DIR)/quagga_abw.lef $(TOP_HANDOFF_DIR)/quagga_abw_slow.lib &: $(TOP_VIEW_INPUTS)
-	rm -f $(TOP_HANDOFF_DIR)/quagga_abw.lef $(TOP_HANDOFF_DIR)/quagga_abw_slow.lib
-	$(call top_views,slow)
-	@test -s $(TOP_HANDOFF_DIR)/quagga_abw.lef && test -s $(TOP_HANDOFF_DIR)/quagga_abw_slow.lib
-
-$(TOP_HANDOFF_DIR)/quagga_abw_%.lib: $(TOP_VIEW_INPUTS)
-	rm -f $@
-	$(call top_views,$*)
-	@test -s $@
-
-$(TOP_HANDOFF_DIR)/views_check.rpt: $(TOP_HANDOFF_DIR)/quagga_abw.lef $(TOP_VIEW_LIBS) $(TOP_HANDOFF_DIR)/quagga_abw.def \
-                                    scripts/check_views.tcl
-	rm -f $@
-	$(call timer_script,scripts/check_views.tcl,$(TOP_VIEW_LOG)/views_check.log,\
-	    CHECK_CELL=quagga_abw CHECK_TECH_LEF=$(VIEW_TECH_LEF) CHECK_LEF=$(TOP_HANDOFF_DIR)/quagga_abw.lef \
-	    CHECK_DEF=$(TOP_HANDOFF_DIR)/quagga_abw.def CHECK_LIBS="$(TOP_VIEW_LIBS)" CHECK_CLOCKS="clk pclk" \
-	    CHECK_OBS_LAYERS="M1 M2 M3 M4 M5 M6 M7" CHECK_SUPPLY_LAYER=M9 CHECK_REPORT=$@)
-	@tail -1 $@
-
-.PHONY: all handoff-top signoff
-all: handoff-tile handoff-top handoff-window handoff-tile-lp handoff-power
-
-handoff-top: $(TOP_HANDOFF) $(TOP_SPEFS) $(TOP_SDCS) $(TOP_HANDOFF_DIR)/quagga_abw.lef $(TOP_VIEW_LIBS) \
-             $(TOP_HANDOFF_DIR)/views_check.rpt
-	@ls -l $(TOP_HANDOFF_DIR)
-
-# The top's timing view against the routed top at its ports, at SS in
-# mode func
-VIEW_COMPARE = $(TOP)/views_compare
-
-.PHONY: views-compare
-views-compare: private LAYOUT_THREADS = $(VIEW_THREADS)
-views-compare: $(TOP_HANDOFF_DIR)/quagga_abw_slow.lib $(TOP_HANDOFF_DIR)/quagga_abw_SS.spef scripts/compare_model.tcl
-	@mkdir -p $(VIEW_COMPARE)
-	rm -f $(VIEW_COMPARE)/compare_SS.rpt
-	$(call timer_script,scripts/compare_model.tcl,$(VIEW_COMPARE)/full_SS.log,\
-	    COMPARE_SIDE=full COMPARE_LIBS="$(call top_view_libs,SS,slow)" COMPARE_SDC=$(TOP_SDC) \
-	    COMPARE_TABLE=$(VIEW_COMPARE)/full_SS.txt COMPARE_ODB=$(ECO_RES)/6_final.odb \
-	    COMPARE_SPEF=$(TOP_HANDOFF_DIR)/quagga_abw_SS.spef)
-	$(call timer_script,scripts/compare_model.tcl,$(VIEW_COMPARE)/model_SS.log,\
-	    COMPARE_SIDE=model COMPARE_LIBS="$(call top_view_libs,SS,slow)" COMPARE_SDC=$(TOP_SDC) \
-	    COMPARE_TABLE=$(VIEW_COMPARE)/full_SS.txt COMPARE_MODEL_LIB=$(TOP_HANDOFF_DIR)/quagga_abw_slow.lib \
-	    COMPARE_CORNER=SS COMPARE_REPORT=$(VIEW_COMPARE)/compare_SS.rpt)
-	@cat $(VIEW_COMPARE)/compare_SS.rpt
+base-lef-top: $(TOP_BASE_VIEWS)/quagga_abw.lef
 
 # Scan shift through the 64 chains of the routed top with its eight
 # tiles, and the bad cases, which must fail. SCAN_TOP_NET can name
@@ -847,10 +788,11 @@ scan-shift-top: $(SCAN_TOP_NET) $(TILE_VIEWS)/quagga_tile.v
 # of release 1.1 and the power ECO of release 1.2, the whole sign-off of
 # both tiles and of the three tops, and the project's own checks. The
 # top's layouts run beside the tiles' sign-off, and the checks that read
-# both levels beside the tops' sign-off. Every step runs even when another fails, each with its log,
-# status and time under SIGNOFF_LOGS, and the last line counts them.
-# SIGNOFF_FLAGS passes --release or --record to both sign-off runs, and
-# RUN names the run in the flat-timing report (make signoff RUN=R030).
+# both levels beside the tops' sign-off. Every step runs even when
+# another fails, each with its log, status and time under SIGNOFF_LOGS,
+# and the last line counts them. SIGNOFF_FLAGS passes --release or
+# --record to the sign-off runs, and RUN names the run in the flat-timing
+# report (make signoff RUN=R030).
 SIGNOFF_FLAGS        ?=
 SIGNOFF_TILE_THREADS ?= 4
 SIGNOFF_TOP_THREADS  ?= 10
@@ -859,7 +801,7 @@ SIGNOFF_LOGS          = $(BUILD)/signoff_logs
 SIGNOFF_FIRST = handoff-tile handoff-tile-lp
 SIGNOFF_TILE  = signoff-tile-lp scan-shift-tile-lp arcs-tile-lp arcs-tile-lp-bad-case insertion-tile-lp \
                 signoff-tile scan-shift-tile ci-reset cfg-crossing bench-cases
-SIGNOFF_TOP   = handoff-top handoff-window power-eco handoff-power
+SIGNOFF_TOP   = eco-top handoff-window power-eco handoff-power
 SIGNOFF_LAST  = signoff-power power-share signoff-window signoff-top
 SIGNOFF_CHECK = flat-timing-power flat-timing-power-bad-case flat-timing-report-power scan-shift-power \
                 check-floorplan-power check-floorplan-tile-lp views-compare-power power-reset-check \
@@ -904,9 +846,12 @@ mutant-proofs:
 signoff-tile: handoff-tile
 	signoff run signoff/quagga_tile.toml --out $(BUILD)/signoff/quagga_tile -j $(SIGNOFF_TILE_THREADS) $(SIGNOFF_FLAGS)
 
-signoff-top: handoff-top $(ECO_TOP)/synth/quagga_abw.v
-	signoff run signoff/quagga_abw_eco.toml --out $(BUILD)/signoff/quagga_abw -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) \
-	    -D build=$(ECO) -D start=$(ECO_RES)/eco_start.def
+# The top of release 1.0 is withdrawn and stays only as the base of the
+# ECOs, so it is never judged at the release bars. Its crossing miss
+# stands in signoff/pending, and its verdict is OPEN.
+signoff-top: eco-top
+	signoff run signoff/quagga_abw_eco.toml --out $(BUILD)/signoff/quagga_abw -j $(SIGNOFF_TOP_THREADS) \
+	    $(filter-out --release,$(SIGNOFF_FLAGS)) -D build=$(ECO) -D start=$(ECO_RES)/eco_start.def
 
 signoff:
 	@test -n "$(RUN)" || { echo "signoff: RUN is not set (make signoff RUN=R030)"; exit 1; }
@@ -998,9 +943,10 @@ ci-reset:
 
 # STATUS reads and writes across a reset of either side, on the sources
 # of 1.0 and on the patched copy of 1.1 and 1.2, with the fault cases
-cfg-crossing: $(WIN_SRC)/applied
+cfg-crossing: $(WIN_SRC)/applied $(REL_SRC)/applied
 	scripts/cfg_crossing.sh all
 	scripts/cfg_crossing.sh all $(WIN_SRC)
+	scripts/cfg_crossing.sh restored $(REL_SRC)
 
 ci-crossing: cfg-crossing
 
@@ -1047,7 +993,7 @@ ci:
 	if [ $$busiest -gt $(CI_CORES) ]; then \
 	    echo "ci: $(CI_JOBS) steps side by side may take $$busiest threads, over $(CI_CORES)"; exit 1; fi
 	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) side by side, load $$(cut -d ' ' -f 1-3 /proc/loadavg)"
-	@$(MAKE) --no-print-directory window-src tile-lp-src > /dev/null
+	@$(MAKE) --no-print-directory window-src tile-lp-src released-src > /dev/null
 	@start=$$(date +%s); \
 	$(MAKE) -j $(CI_JOBS) --no-print-directory $(addprefix ci-run-,$(CI_FIRST_STEPS)) || true; \
 	echo "ci: all steps ended after $$(($$(date +%s) - start)) s"

@@ -15,15 +15,17 @@ tiles (``quagga_tile``, ``u_tile0`` to ``u_tile7``) in 4 columns and
 2 rows, each with its own 256x256 SRAM, and a band along the south edge
 with the top's logic, the 256x64 L/D SRAM and the APB registers.
 
-The layout described here is release 1.0, the top after its ECO with
-the tile, which run R032 built from a fresh checkout and signed off at
-both levels (R032 Release 1.0 From a Clean Clone). Release 1.1 adds the
-WINDOW register by an ECO on that layout. Release 1.2 lowers the
-power of both levels by ECOs on the layouts of 1.1, at the same clock,
-function and outline. Nothing changes at the pins of either release,
-and sections 10 and 11 give the figures that moved. Each figure names
-the run that made it. Slacks and delays are at SS (0.63 V, 100 C)
-unless a table names another corner.
+A chip takes release 1.2. Sections 1 to 7 describe the layout of
+release 1.0, the top after its ECO with the tile, which run R032 built
+from a fresh checkout and signed off at both levels (R032 Release 1.0
+From a Clean Clone). Release 1.1 adds the WINDOW register by an ECO on
+that layout, and release 1.2 lowers the power of both levels by ECOs on
+the layouts of 1.1, at the same clock, function and outline. Nothing
+changes at the pins of either release, and sections 10 and 11 give the
+figures that moved. Release 1.0 itself is withdrawn, because a compute
+reset can clear its status word while a STATUS read takes it (section
+11). Each figure names the run that made it. Slacks and delays are at
+SS (0.63 V, 100 C) unless a table names another corner.
 
 1 Outline
 =========
@@ -387,11 +389,13 @@ netlists passes in simulation, and each of its bad cases fails (R032).
 8.1 Views and corners
 ---------------------
 
-``make handoff-top`` writes the views of the block to
-``build/quagga_abw/handoff``, and ``make handoff-tile`` those of the tile
-to ``build/quagga_tile/views``. The chip needs only the block's own. The
-tile's are given for a flat analysis, such as the flat timing of
-section 4. The table below lists them.
+``make handoff-power`` writes the views of the block of release 1.2 to
+``build/power/quagga_abw/handoff``, and ``make handoff-tile-lp`` those of
+its tile to ``build/tile_lp/views``. Those of release 1.1 stand in
+``build/window/quagga_abw/handoff`` and ``build/quagga_tile/views``. The
+chip needs only the block's own. The tile's are given for a flat
+analysis, such as the flat timing of section 4. The table below lists
+them.
 
 .. table:: Hand-off views
 
@@ -401,7 +405,7 @@ section 4. The table below lists them.
    GDS      with the eight tiles merged        tile alone
    LEF      abstract                           abstract
    Liberty  SS, TT and FF                      SS, TT and FF
-   netlist  final, after the ECO               final
+   netlist  final, after the ECOs              final
    SPEF     SS, TT and FF                      SS, TT and FF
    SDC      modes ``func`` and ``shift``       modes ``func`` and ``shift``
    DEF      final                              final
@@ -490,9 +494,8 @@ offset 0x018, with the window length in bits [15:0] and a reset value of
 section 3). Software of release 1.0 runs unchanged, since it never
 writes WINDOW and CONTROL's reserved bits still ignore writes.
 
-The hand-off views of release 1.1 stand in
-``build/window/quagga_abw/handoff`` and are made as those of release 1.0
-(section 8). The LEF's 1,328 pins, their shapes, layers and order, and
+The hand-off views of release 1.1 are made as section 8 describes. The
+LEF's 1,328 pins, their shapes, layers and order, and
 the outline equal those of release 1.0, so the chip's floorplan, pins,
 bumps and port budgets of sections 1 to 5 hold unchanged. The tile and
 its views are those of release 1.0.
@@ -542,9 +545,8 @@ slack allows. The block of 1.2 is a power ECO on the routed top of 1.1
 with the 1.2 tile: it takes out the hold buffers that the new timing no
 longer needs, and downsizes or swaps to RVT the buffers and logic with
 slack. Clock tree, registers, clock gates, macros and the cells on the
-ports are left as they are. The hand-off views of 1.2 are made as those
-of release 1.0 (section 8) and stand in ``build/power/quagga_abw/handoff``
-for the block and ``build/tile_lp/views`` for the tile.
+ports are left as they are. The hand-off views of 1.2 are those of
+section 8.
 
 .. table:: Release 1.2 against release 1.1
 
@@ -590,4 +592,8 @@ hold up to 3.9 ps optimistic at SS and 3.8 ps at FF
 
 The top of 1.2 carries the mended configuration receiver (Quagga-ABW
 Block Specification, section 6), which the window ECO of 1.1 inserts.
-Nothing changes at its pins.
+Nothing changes at its pins. The top of release 1.0 has the receiver
+before its mend, in which a compute reset clears the acknowledge and the
+status word, so a STATUS read that the reset falls into can return a
+cleared or torn word. Release 1.0 is therefore withdrawn, and its
+routed top serves only as the base of the ECOs of 1.1 and 1.2.

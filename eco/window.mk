@@ -189,8 +189,8 @@ $(WIN_HANDOFF_DIR)/views_check.rpt: $(WIN_HANDOFF_DIR)/quagga_abw.lef $(WIN_VIEW
 	@tail -1 $@
 
 # Nothing changes at the pins: the LEF's pins equal those of release 1.0.
-$(WIN_HANDOFF_DIR)/lef_pins.rpt: $(WIN_HANDOFF_DIR)/quagga_abw.lef $(TOP_HANDOFF_DIR)/quagga_abw.lef
-	python3 scripts/lef_pins_compare.py $(TOP_HANDOFF_DIR)/quagga_abw.lef $(WIN_HANDOFF_DIR)/quagga_abw.lef > $@.tmp \
+$(WIN_HANDOFF_DIR)/lef_pins.rpt: $(WIN_HANDOFF_DIR)/quagga_abw.lef $(TOP_BASE_VIEWS)/quagga_abw.lef
+	python3 scripts/lef_pins_compare.py $(TOP_BASE_VIEWS)/quagga_abw.lef $(WIN_HANDOFF_DIR)/quagga_abw.lef > $@.tmp \
 	    || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	@tail -1 $@

@@ -8,10 +8,10 @@ caller=$PWD
 cd "$(dirname "$0")/.."
 root=$PWD
 
-usage="usage: scripts/cfg_crossing.sh [design|bad|all] [source root]"
+usage="usage: scripts/cfg_crossing.sh [design|bad|all|restored] [source root]"
 mode=${1:-design}
 case $mode in
-    design|bad|all) ;;
+    design|bad|all|restored) ;;
     *) echo "$usage" >&2; exit 2 ;;
 esac
 [ $# -le 2 ] || { echo "$usage" >&2; exit 2; }
@@ -102,11 +102,24 @@ check_bad_cases() {
     done
 }
 
+# ----------------------------------------------------------------------
+# The receiver before its mend, as release 1.0's top is laid out
+# ----------------------------------------------------------------------
+
+# The bench must fail on that receiver, so the source root is the copy
+# that the top of release 1.0 is built from.
+check_restored() {
+    prepare_case restored "$work_root/restored"
+    run_prepared restored "$work_root/restored" unknown
+    expect_failure restored "$work_root/restored" "before the reset, but returned"
+}
+
 began=$SECONDS
 echo "cfg crossing: sources from $source_root"
 case $mode in
     design) check_design ;;
     bad)    check_bad_cases ;;
     all)    check_design; check_bad_cases ;;
+    restored) check_restored ;;
 esac
 echo "cfg crossing: $mode passed in $((SECONDS - began)) s"
