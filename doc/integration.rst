@@ -15,17 +15,18 @@ tiles (``quagga_tile``, ``u_tile0`` to ``u_tile7``) in 4 columns and
 2 rows, each with its own 256x256 SRAM, and a band along the south edge
 with the top's logic, the 256x64 L/D SRAM and the APB registers.
 
-A chip takes release 1.2. Sections 1 to 7 describe the layout of
-release 1.0, the top after its ECO with the tile, which run R032 built
-from a fresh checkout and signed off at both levels (R032 Release 1.0
-From a Clean Clone). Release 1.1 adds the WINDOW register by an ECO on
-that layout, and release 1.2 lowers the power of both levels by ECOs on
-the layouts of 1.1, at the same clock, function and outline. Nothing
-changes at the pins of either release, and sections 10 and 11 give the
-figures that moved. Release 1.0 itself is withdrawn, because a compute
-reset can clear its status word while a STATUS read takes it (section
-11). Each figure names the run that made it. Slacks and delays are at
-SS (0.63 V, 100 C) unless a table names another corner.
+A chip takes release 1.2. Release 1.1 adds the WINDOW register by an
+ECO on the layout of release 1.0, the top after its ECO with the tile,
+which run R032 built from a fresh checkout and signed off at both
+levels (R032 Release 1.0 From a Clean Clone). Release 1.2 lowers the
+power of both levels by ECOs on the layouts of 1.1, at the same clock,
+function and outline. Nothing changes at the pins of either release, so
+sections 1 to 7 give the figures of the layout of R032 unless a table
+names a later run, and sections 10 and 11 give the figures that moved.
+Release 1.0 itself is withdrawn, because a compute reset can clear its
+status word while a STATUS read takes it (section 11). Each figure
+names the run that made it. Slacks and delays are at SS (0.63 V, 100 C)
+unless a table names another corner.
 
 1 Outline
 =========
@@ -438,30 +439,30 @@ netlist is given in section 8.2.
 8.2 Timing model accuracy
 -------------------------
 
-``make views-compare`` times the block's SS Liberty view and its routed
-netlist with the SPEF of SS under the same constraints of mode ``func``,
-and compares every port that the netlist times, all but ``clk``,
-``pclk`` and the unread ``paddr[1:0]``. The table below gives the view's
-figure less the netlist's. For an input it is the latest arrival that
-setup allows and the earliest that hold allows, for an output the delay
-from the clock port.
+``make views-compare-power`` times the block's Liberty view of SS and of
+FF and its routed netlist with the SPEF of the same corner, under the
+same constraints of mode ``func``, and compares every port that the
+netlist times, all but ``clk``, ``pclk`` and the unread ``paddr[1:0]``.
+The table below gives the view's figure less the netlist's for release
+1.2. For an input it is the latest arrival that setup allows and the
+earliest that hold allows, for an output the delay from the clock port.
 
-.. table:: Liberty view against the routed netlist at SS (R032)
+.. table:: Liberty views against the routed netlist of release 1.2 (R047)
 
-   ======================  =====  =========  =============================
-   Figure                  Ports  Mean (ps)  Largest (ps), port
-   ======================  =====  =========  =============================
-   input, setup arrival    899    -0.4       -4.2, ``ql_data[217]``
-   input, hold arrival     899    -0.3       -3.9, ``ql_data[383]``
-   output, latest delay    423    +1.1       +1.7, ``gr_data[112]``
-   output, earliest delay  423    +0.3       +0.6, ``gr_data[199]``
-   ======================  =====  =========  =============================
+   ======================  =====  =======  ======================  =======  ======================
+   Figure                  Ports  SS mean  SS largest, port        FF mean  FF largest, port
+   ======================  =====  =======  ======================  =======  ======================
+   input, setup arrival    899    -0.4 ps  -4.1, ``ql_data[217]``  -0.3 ps  -3.8, ``scan_in[50]``
+   input, hold arrival     899    -0.3 ps  -3.9, ``ql_data[383]``  -0.2 ps  -3.8, ``ql_data[383]``
+   output, latest delay    423    +1.1 ps  +1.7, ``gr_data[255]``  +1.3 ps  +1.6, ``sg_data[19]``
+   output, earliest delay  423    +0.2 ps  +0.6, ``gr_data[183]``  +0.7 ps  +0.9, ``sg_data[42]``
+   ======================  =====  =======  ======================  =======  ======================
 
-The view is pessimistic for setup at every port by up to 4.2 ps. For
-hold it allows an input up to 3.9 ps earlier than the netlist does, and
-reads an output up to 0.6 ps later, so a chip timed on the view must
-keep 4 ps of hold margin at the block's inputs and 1 ps at its outputs.
-The comparison was run at SS only.
+The views are pessimistic for setup at every port by up to 4.1 ps. For
+hold they allow an input up to 3.9 ps earlier than the netlist does,
+and read an output up to 0.9 ps later, so a chip timed on the views
+must keep 4 ps of hold margin at the block's inputs and 1 ps at its
+outputs.
 
 9 Estimates
 ===========
@@ -584,11 +585,6 @@ common part is taken off. It passes, but a chip that times the block
 flat keeps less than a picosecond on it at SS. The stall and broadcast
 paths keep +34.1 ps and +32.8 ps of setup at SS
 (``doc/flat_timing_report.rst``, R046).
-
-The timing model of release 1.2 differs from the routed netlist by at
-most 4.1 ps at the ports at SS and 3.8 ps at FF, and reads the inputs'
-hold up to 3.9 ps optimistic at SS and 3.8 ps at FF
-(``make views-compare-power``, R046), as in release 1.1.
 
 The top of 1.2 carries the mended configuration receiver (Quagga-ABW
 Block Specification, section 6), which the window ECO of 1.1 inserts.

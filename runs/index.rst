@@ -68,6 +68,8 @@ something have a record (.rst) of the name given, beside this file.
    R045  quagga_abw   sign-off      +25.5     n/a       +7.4    n/a       0      23,645   148,142 die   d625370  r045_power_margin
    R046  quagga_tile  sign-off      +16.7     n/a       +10.7   n/a       0      24,261   12,345 die    6016eb3  r046_release
    R046  quagga_abw   sign-off      +25.5     n/a       +7.4    n/a       0      23,645   148,142 die   6016eb3  r046_release
+   R047  quagga_tile  sign-off      +16.7     n/a       +10.7   n/a       0      24,261   12,345 die    93f4d80  r047_release
+   R047  quagga_abw   sign-off      +25.5     n/a       +7.4    n/a       0      23,645   148,142 die   93f4d80  r047_release
    ====  ===========  ============  ========  ========  ======  ========  =====  =======  ============  =======  ============================
 
 Hold is the worst at FF. From R005 on, slacks are with the built clock
@@ -115,4 +117,7 @@ power ECO of d625370 on R044's 1.1 top and signs off the 1.2 top in
 two partial runs, which together leave its bounds on changes unjudged.
 R046 is the release run of commit 6016eb3, whose build inputs are
 d625370's: all five sign-offs passed at their release bars, and all
-38 steps passed.
+38 steps passed. R047 is ``make signoff`` of commit 93f4d80, where release 1.0
+is withdrawn: the four sign-offs of 1.1 and 1.2 passed at their release
+bars with R046's figures, the 1.0 top's read OPEN on its pending
+crossing, and all 38 steps passed.
